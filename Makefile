@@ -1,0 +1,13 @@
+# Embayment-SBS build
+
+SHELL := /bin/bash
+BUILD := build
+THREADS ?= 8
+
+.PHONY: all
+all: bench
+
+-include tb/bench.mk
+-include formal/model.mk
+-include flow/synth.mk
+-include flow/pnr.mk
