@@ -162,9 +162,12 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Unused bits read 0 and
-ignore writes. Registers in the APB domain answer with no wait state.
-Core registers answer after a handshake into the core domain, typically
-3 to 5 ``apb_clk`` cycles.
+ignore writes. Registers in the APB domain, and every access that fails,
+answer with no wait state. Core registers answer after a four-phase
+handshake into the core domain, with 3 ``apb_clk`` wait states. After an
+APB reset that abandoned a core access, the next core access waits with
+``apb_pready`` low until the core's acknowledge of the abandoned one has
+fallen.
 
 .. list-table::
    :header-rows: 1
@@ -185,8 +188,9 @@ Core registers answer after a handshake into the core domain, typically
      - ``STATUS``
      - RO
      - APB
-     - 0
-     - bit 0: the core is out of reset, as seen by the APB side
+     - core state
+     - bit 0: the core is out of reset, as seen by the APB side through a
+       two-stage synchronizer
    * - 0x008
      - ``OCCUPANCY``
      - RO
@@ -222,13 +226,15 @@ Core registers answer after a handshake into the core domain, typically
      - RO
      - core
      - 0
-     - cut cells, completed and forwarded
+     - cut cells seen by the framers, counted whether dispatch then
+       forwards or drops them
    * - 0x024
      - ``FRAMING_EARLY``
      - RO
      - core
      - 0
-     - early starts, discarded
+     - early starts, discarded; each rise of valid while a cut cell is
+       completed counts once
    * - 0x100 + 4d
      - ``ROUTE[d]``, d = 0 to 63
      - RW
@@ -236,7 +242,8 @@ Core registers answer after a handshake into the core domain, typically
      - 0xFF
      - [7:0] egress links allowed for destination d
 
-Counters are 32 bits and wrap. An access to any other address, or a write
+Counters are 32 bits and wrap. The framing counters are summed over the
+links in a register stage, so they count one cycle after the event. An access to any other address, or a write
 to a read-only register, completes with ``apb_pslverr`` and read data 0.
 An access to a core register while the core is in reset completes with
 ``apb_pslverr``.

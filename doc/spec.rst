@@ -226,7 +226,10 @@ the least load, the lowest link index on a tie. It then:
 
 A dropped cell writes nothing. ``queued[l]`` is incremented with the
 dispatch register and decremented one cycle after the read issue, so it
-never reads lower than the true count.
+never reads lower than the true count. Dispatch reads the ``egress_fill``
+input register in phase i + 6, so it sees the port value of phase i + 5.
+The allocator gives the lowest-numbered free slot, which is not visible at
+the ports.
 
 Idle-link bypass
 ~~~~~~~~~~~~~~~~
@@ -250,7 +253,8 @@ timestamps may leave in either order.
 
 In the cycle with phase j + 5 the merge compares the eight candidates for
 link j. The winner is taken only when egress scheduler j requests a cell,
-that is when it holds no cell and ``egress_fill[j]`` is below 15. A taken
+that is when it holds no cell and the ``egress_fill[j]`` input register
+is below 15 in phase j + 5 (the port value of phase j + 4). A taken
 winner is sent on the clear bus in phase j + 6, so its bank makes the slot
 ineligible in phase j. Scheduler j holds it in phase j + 7 and issues its
 read in phase j.
@@ -266,11 +270,16 @@ Because a bypass needs ``queued[l]`` = 0 and a winner needs a cell in a
 tree, a bypass cell and a merge winner never reach one scheduler in the
 same cycle.
 
+If timestamps 2048 or more ticks apart leave no candidate older than all
+the others, the merge takes the lowest valid bank, so the link keeps
+moving. This lies outside the ordering guarantee.
+
 Egress links
 ~~~~~~~~~~~~
 
 ``egress_valid[j]`` is high for exactly 8 consecutive cycles for each cell,
-with beat b of the cell on ``egress_data`` in the b-th of them. Cells on
+with beat b of the cell on ``egress_data`` in the b-th of them.
+``egress_data`` is not cleared while ``egress_valid`` is low. Cells on
 one link can follow back to back. Each cell leaves exactly once, on a link
 that its route entry allowed at dispatch, with its 8 beats unchanged.
 
@@ -439,9 +448,12 @@ timed normally.
 Core reset
 ~~~~~~~~~~
 
-The internal core reset asserts within 3 ``clk`` cycles of ``rst_n``
-falling and lasts at least 64 cycles, and until 3 cycles after ``rst_n``
-rises. While it is asserted:
+The internal core reset asserts on the second ``clk`` edge after ``rst_n``
+falls and lasts 64 cycles, or until the third edge after ``rst_n`` rises if
+that is later. The stretch is a 64-stage shift register rather than a
+counter, so that it leaves a known state in four-state simulation. The
+ports follow one cycle behind the internal reset, from the third edge
+after the fall. While it is asserted:
 
 * every slot is freed, and cells being received, stored or sent are
   discarded, so a cell on an egress link can be cut short;
@@ -451,10 +463,19 @@ rises. While it is asserted:
 * APB accesses to core registers complete with ``apb_pslverr``, and a
   write so reported has no effect after the reset.
 
-After the reset each ingress link takes a header only after a cycle with
-``ingress_valid`` low, and the last cycle of the reset counts. The first
-cycle in which ``ingress_fill`` shows a level below 15 is the first cycle
-in which a header can be taken.
+The framers leave reset one cycle after the core, together with the
+ports. After the reset each ingress link takes a header only after a cycle
+with ``ingress_valid`` low, and the last cycle in which ``ingress_fill``
+shows 15 counts. The first cycle in which ``ingress_fill`` shows a level
+below 15 is the first cycle in which a header can be taken.
+
+The APB side sees the core reset through a two-stage synchronizer. Core
+registers answer with ``apb_pslverr`` until ``STATUS`` bit 0 reads 1, up to
+about 3 ``apb_clk`` cycles after the core leaves reset. A request that the
+APB side raised just before it saw the reset also completes with
+``apb_pslverr``, and the 64-cycle stretch (longer than six ``apb_clk``
+periods) makes sure that the request has fallen before the core leaves
+reset, so the core never serves a stale request.
 
 APB reset
 ~~~~~~~~~
