@@ -114,8 +114,11 @@ is issued.
 Phases
 ~~~~~~
 
-A free-running 3-bit counter, ``phase``, counts core cycles from 0 after
-a core reset. Link i writes beat b into bank b in a cycle with phase
+Each unit keeps its own free-running 3-bit counter, ``phase``, which counts
+core cycles from 0 after a core reset. The copies are cleared together and
+always hold the same value, so that no single register drives selects
+across the die. Selects are decoded from the next phase value into
+registers, one cycle early. Link i writes beat b into bank b in a cycle with phase
 (i + b) mod 8, and egress link j reads beat b from bank b in a cycle with
 phase (j + b) mod 8. Every bank therefore takes one write and gives one
 read in every cycle at full load. The table gives, for ingress link i and
@@ -226,8 +229,10 @@ the least load, the lowest link index on a tie. It then:
 
 A dropped cell writes nothing. ``queued[l]`` is incremented with the
 dispatch register and decremented one cycle after the read issue, so it
-never reads lower than the true count. Dispatch reads the ``egress_fill``
-input register in phase i + 6, so it sees the port value of phase i + 5.
+never reads lower than the true count. Dispatch reads a second
+register in the west region, fed from the ``egress_fill`` input register at
+the east edge, so that in phase i + 6 it sees the port value of phase
+i + 4. The least-load choice and the bypass test both use this value.
 The allocator gives the lowest-numbered free slot, which is not visible at
 the ports.
 
@@ -412,13 +417,14 @@ Flow-control reserve
 ~~~~~~~~~~~~~~~~~~~~
 
 The fill register shows 15 in cycle 0 from the occupancy of cycle -1. The
-upstream element registers it in cycle 1, so it can still take a cell in
-cycle 0, by bypass (read issued by cycle 10) or by a winner (read issued
-in cycle 3). That cell is on the link by cycle 15, and in this element's
-dispatch register by cycle 25. Dispatch allocates at most one slot per
-cycle, so up to 26 slots are taken after the occupancy that raised level
-15. The reserve of 32 slots covers that and up to six cycles of repeater
-stations on the two elements.
+upstream element registers it in cycle 1, and its dispatch sees it one
+cycle later through the west copy of the fill register. It can therefore
+still take a cell by bypass in cycle 1 (read issued by cycle 11) or by a
+winner in cycle 0 (read issued in cycle 3). That cell is on the link by
+cycle 16, and in this element's dispatch register by cycle 26. Dispatch
+allocates at most one slot per cycle, so up to 27 slots are taken after
+the occupancy that raised level 15. The reserve of 32 slots covers that
+and up to five cycles of repeater stations on the two elements.
 
 Clocks, resets and modes
 ------------------------

@@ -27,10 +27,9 @@ module sbs
   output logic [TOP_SCAN_CHAINS-1:0]    scan_out
 );
 
-  // Resets and phase
+  // Resets
   logic                                        reset;
   logic                                        reset_delayed;
-  logic [2:0]                                  phase;
 
   // Ingress
   logic [LINKS-1:0][DATA_BITS-1:0]             link_data;
@@ -51,6 +50,7 @@ module sbs
   logic [LINKS-1:0]                            route_write_mask;
   logic [LINKS-1:0]                            route_read_mask;
   logic [LINKS-1:0][FILL_BITS-1:0]             fill;
+  logic [LINKS-1:0][FILL_BITS-1:0]             dispatch_fill;
   logic                                        slot_available;
   logic [SLOT_BITS-1:0]                        free_slot;
   logic                                        allocate;
@@ -104,18 +104,17 @@ module sbs
     .reset_delayed (reset_delayed)
   );
 
-  // Count phases
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      phase <= '0;
-    end else begin
-      phase <= phase + 1'b1;
-    end
-  end
-
   // Register the downstream fill levels
   always_ff @(posedge clk) begin
     fill <= egress_fill;
+  end
+
+  // Copy the fill levels for dispatch
+  // The input register sits at the east edge and dispatch in the west, so
+  // dispatch reads this second stage and sees each level one cycle later
+  // than the schedulers do.
+  always_ff @(posedge clk) begin
+    dispatch_fill <= fill;
   end
 
   // Receive the links
@@ -159,7 +158,6 @@ module sbs
   sbs_dispatch u_dispatch (
     .clk                (clk),
     .reset              (reset),
-    .phase              (phase),
     .lookup             (lookup),
     .header_valid       (header_valid),
     .header_timestamp   (header_timestamp),
@@ -167,7 +165,7 @@ module sbs
     .header_priority    (header_priority),
     .route_index        (route_index),
     .route_mask         (route_mask),
-    .egress_fill        (fill),
+    .egress_fill        (dispatch_fill),
     .issue_valid        (read_valid[0]),
     .slot_available     (slot_available),
     .free_slot          (free_slot),
@@ -201,7 +199,6 @@ module sbs
   sbs_write_rotator u_write_rotator (
     .clk            (clk),
     .reset          (reset),
-    .phase          (phase),
     .dispatch_valid (dispatch_valid),
     .dispatch_slot  (dispatch_slot),
     .aligned_data   (aligned_data),
@@ -214,7 +211,6 @@ module sbs
   sbs_merge u_merge (
     .clk                 (clk),
     .reset               (reset),
-    .phase               (phase),
     .candidate_link      (candidate_link),
     .candidate_valid     (candidate_valid),
     .candidate_slot      (candidate_slot),
@@ -231,7 +227,6 @@ module sbs
     ) u_scheduler (
       .clk          (clk),
       .reset        (reset),
-      .phase        (phase),
       .egress_fill  (fill[j]),
       .winner_valid (winner_valid),
       .winner_slot  (winner_slot),
@@ -248,7 +243,6 @@ module sbs
   sbs_read_rotator u_read_rotator (
     .clk        (clk),
     .reset      (reset),
-    .phase      (phase),
     .holding    (holding),
     .held_slot  (held_slot),
     .read_valid (read_valid),
@@ -260,7 +254,6 @@ module sbs
   sbs_output_rotator u_output_rotator (
     .clk          (clk),
     .reset        (reset),
-    .phase        (phase),
     .data_valid   (data_valid),
     .read_data    (read_data),
     .egress_valid (egress_valid),
@@ -268,6 +261,26 @@ module sbs
   );
 
   assign egress_data = egress_beat;
+
+  // Check that the phase counters agree
+  // Every unit that works by phase keeps its own counter, to avoid one
+  // select net across the die. All are cleared by the core reset.
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (u_write_rotator.phase == u_dispatch.phase);
+      assert (u_merge.phase == u_dispatch.phase);
+      assert (u_read_rotator.phase == u_dispatch.phase);
+      assert (u_output_rotator.phase == u_dispatch.phase);
+    end
+  end
+
+  for (genvar j = 0; j < LINKS; j++) begin : g_phase_check
+    always @(posedge clk) begin
+      if (!reset) begin
+        assert (g_scheduler[j].u_scheduler.phase == u_dispatch.phase);
+      end
+    end
+  end
 
   // Serve the APB
   sbs_apb_slave u_apb_slave (

@@ -5,7 +5,6 @@ module sbs_dispatch
 (
   input  logic                                         clk,
   input  logic                                         reset,
-  input  logic [2:0]                                   phase,
 
   // Headers from the ingress links
   output logic [LINKS-1:0]                             lookup,
@@ -40,7 +39,14 @@ module sbs_dispatch
 
   localparam int LOAD_BITS = COUNT_BITS + 1;
 
-  logic [2:0]                        lookup_link;
+  logic [2:0]                        phase;
+  logic [2:0]                        phase_next;
+  logic [LINKS-1:0]                  phase_select;
+
+  logic [DESTINATION_BITS-1:0]       lookup_destination;
+  logic                              lookup_valid;
+  logic [TIMESTAMP_BITS-1:0]         lookup_timestamp;
+  logic                              lookup_priority;
 
   logic                              route_valid;
   logic [LINKS-1:0]                  route_allowed;
@@ -57,28 +63,55 @@ module sbs_dispatch
   logic                              bypass;
   logic                              routable;
 
-  // Select the link whose lookup phase this is
-  assign lookup_link = phase - 3'd5;
+  // Count phases
+  assign phase_next = reset ? 3'd0 : phase + 1'b1;
 
-  for (genvar i = 0; i < LINKS; i++) begin : g_lookup
-    assign lookup[i] = lookup_link == 3'(i);
+  always_ff @(posedge clk) begin
+    phase <= phase_next;
   end
 
-  assign route_index = header_destination[lookup_link];
+  // Decode the phase a cycle ahead
+  // Link i is looked up in phase i + 5, and link l's read issue falls in
+  // phase l, so one one-hot register serves both.
+  for (genvar p = 0; p < LINKS; p++) begin : g_phase
+    always_ff @(posedge clk) begin
+      phase_select[p] <= phase_next == 3'(p);
+    end
+  end
+
+  // Select the header of the link whose lookup phase this is
+  for (genvar i = 0; i < LINKS; i++) begin : g_lookup
+    assign lookup[i] = phase_select[(i + 5) % LINKS];
+  end
+
+  always_comb begin
+    lookup_destination = '0;
+    lookup_valid       = 1'b0;
+    lookup_timestamp   = '0;
+    lookup_priority    = 1'b0;
+    for (int i = 0; i < LINKS; i++) begin
+      lookup_destination = lookup_destination | ({DESTINATION_BITS{lookup[i]}} & header_destination[i]);
+      lookup_valid       = lookup_valid | (lookup[i] & header_valid[i]);
+      lookup_timestamp   = lookup_timestamp | ({TIMESTAMP_BITS{lookup[i]}} & header_timestamp[i]);
+      lookup_priority    = lookup_priority | (lookup[i] & header_priority[i]);
+    end
+  end
+
+  assign route_index = lookup_destination;
 
   // Register the route lookup
   always_ff @(posedge clk) begin
     if (reset) begin
       route_valid <= 1'b0;
     end else begin
-      route_valid <= header_valid[lookup_link];
+      route_valid <= lookup_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     route_allowed   <= route_mask;
-    route_timestamp <= header_timestamp[lookup_link];
-    route_priority  <= header_priority[lookup_link];
+    route_timestamp <= lookup_timestamp;
+    route_priority  <= lookup_priority;
   end
 
   // Count the last choice as queued
@@ -86,7 +119,7 @@ module sbs_dispatch
   // link chosen in the previous cycle enters the load as a carry.
   for (genvar l = 0; l < LINKS; l++) begin : g_load
     assign carry[l]        = dispatch_valid && dispatch_link == 3'(l);
-    assign release_link[l] = issue_valid && phase == 3'(l);
+    assign release_link[l] = issue_valid && phase_select[l];
     assign load[l]         = LOAD_BITS'({egress_fill[l], 4'b0000}) + LOAD_BITS'(queued[l]) + LOAD_BITS'(carry[l]);
     assign idle[l]         = queued[l] == '0 && !carry[l] && egress_fill[l] != FILL_BITS'(FILL_STOP);
   end

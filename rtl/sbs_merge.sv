@@ -5,7 +5,6 @@ module sbs_merge
 (
   input  logic                                      clk,
   input  logic                                      reset,
-  input  logic [2:0]                                phase,
   output logic [2:0]                                candidate_link,
   input  logic [BANKS-1:0]                          candidate_valid,
   input  logic [BANKS-1:0][SLOT_BITS-1:0]           candidate_slot,
@@ -15,24 +14,39 @@ module sbs_merge
   output logic [SLOT_BITS-1:0]                      winner_slot
 );
 
-  localparam logic [TIMESTAMP_BITS-1:0] HALF_RANGE = 1 << (TIMESTAMP_BITS - 1);
+  localparam int LOW_BITS = TIMESTAMP_BITS - 1;
+
+  logic [2:0]                            phase;
+  logic [2:0]                            phase_next;
+  logic [LINKS-1:0]                      request_select;
 
   logic [BANKS-1:0]                      merge_valid;
   logic [BANKS-1:0][SLOT_BITS-1:0]       merge_slot;
   logic [BANKS-1:0][TIMESTAMP_BITS-1:0]  merge_timestamp;
 
-  logic [2:0]                            merge_link;
-  logic [BANKS-1:0]                      oldest;
+  logic [BANKS-1:0][BANKS-1:0]           lower_first;
+  logic [BANKS-1:0]                      win;
+  logic [SLOT_BITS-1:0]                  win_slot;
   logic [BANKS-1:0]                      lowest;
-  logic [BANKS-1:0]                      selected;
-  logic [SLOT_BITS-1:0]                  selected_slot;
+  logic [SLOT_BITS-1:0]                  lowest_slot;
+  logic                                  requested;
+
+  // Count phases
+  assign phase_next = reset ? 3'd0 : phase + 1'b1;
+
+  always_ff @(posedge clk) begin
+    phase <= phase_next;
+  end
 
   // Ask the banks for link j in phase j + 2
   always_ff @(posedge clk) begin
-    if (reset) begin
-      candidate_link <= 3'd6;
-    end else begin
-      candidate_link <= phase + 3'd7;
+    candidate_link <= phase_next + 3'd6;
+  end
+
+  // Decode the link being merged, j in phase j + 5, a cycle ahead
+  for (genvar l = 0; l < LINKS; l++) begin : g_select
+    always_ff @(posedge clk) begin
+      request_select[l] <= phase_next == 3'(l + 5);
     end
   end
 
@@ -50,30 +64,49 @@ module sbs_merge
     merge_timestamp <= candidate_timestamp;
   end
 
-  // Find the bank whose candidate is older than every other
-  // Every pair is compared at once, modulo 4096, and equal timestamps go to
-  // the lower bank.
+  // Compare every pair of banks
+  // Bank a goes before a higher bank b unless b's timestamp is older, that
+  // is (a - b) mod 4096 lies in 1 to 2047. Splitting off the top bit turns
+  // the modulo subtraction into one 11-bit magnitude compare.
   always_comb begin
-    logic [TIMESTAMP_BITS-1:0] difference;
-    logic                      higher_older;
+    lower_first = '0;
     for (int a = 0; a < BANKS; a++) begin
-      oldest[a] = merge_valid[a];
-    end
-    for (int a = 1; a < BANKS; a++) begin
-      for (int b = 0; b < BANKS; b++) begin
-        if (b < a) begin
-          difference = merge_timestamp[b] - merge_timestamp[a];
-          higher_older = difference != '0 && difference < HALF_RANGE;
-          oldest[a] = oldest[a] && (!merge_valid[b] || higher_older);
-          oldest[b] = oldest[b] && (!merge_valid[a] || !higher_older);
+      for (int b = a + 1; b < BANKS; b++) begin
+        if (merge_timestamp[a][LOW_BITS] == merge_timestamp[b][LOW_BITS]) begin
+          lower_first[a][b] = merge_timestamp[a][LOW_BITS-1:0] <= merge_timestamp[b][LOW_BITS-1:0];
+        end else begin
+          lower_first[a][b] = merge_timestamp[a][LOW_BITS-1:0] >= merge_timestamp[b][LOW_BITS-1:0];
         end
       end
     end
   end
 
+  // Find the bank that goes before every other valid bank
+  always_comb begin
+    for (int a = 0; a < BANKS; a++) begin
+      win[a] = merge_valid[a];
+      for (int b = 0; b < BANKS; b++) begin
+        if (b < a) begin
+          win[a] = win[a] & (!merge_valid[b] | !lower_first[b][a]);
+        end else if (b > a) begin
+          win[a] = win[a] & (!merge_valid[b] | lower_first[a][b]);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    win_slot = '0;
+    for (int a = 0; a < BANKS; a++) begin
+      win_slot = win_slot | ({SLOT_BITS{win[a]}} & merge_slot[a]);
+    end
+  end
+
   // Fall back to the lowest valid bank
-  // Candidates 2048 or more ticks apart have no oldest, which the fabric
-  // must never send. Taking one of them still keeps the link moving.
+  // Candidates 2048 or more ticks apart can leave no bank first, which the
+  // fabric must never send. Taking one of them still keeps the link moving.
+  // This choice depends on the valid bits alone, so it is ready long before
+  // the win vector.
   always_comb begin
     lowest = '0;
     for (int a = BANKS - 1; a >= 0; a--) begin
@@ -84,30 +117,26 @@ module sbs_merge
     end
   end
 
-  assign selected = |oldest ? oldest : lowest;
-
   always_comb begin
-    selected_slot = '0;
+    lowest_slot = '0;
     for (int a = 0; a < BANKS; a++) begin
-      if (selected[a]) begin
-        selected_slot = selected_slot | merge_slot[a];
-      end
+      lowest_slot = lowest_slot | ({SLOT_BITS{lowest[a]}} & merge_slot[a]);
     end
   end
 
   // Take the winner when the link's scheduler asks for a cell
-  assign merge_link = phase - 3'd5;
+  assign requested = |(request & request_select);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       winner_valid <= 1'b0;
     end else begin
-      winner_valid <= request[merge_link] && |merge_valid;
+      winner_valid <= requested && |merge_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    winner_slot <= selected_slot;
+    winner_slot <= |win ? win_slot : lowest_slot;
   end
 
 endmodule

@@ -5,16 +5,35 @@ module sbs_output_rotator
 (
   input  logic                             clk,
   input  logic                             reset,
-  input  logic [2:0]                       phase,
   input  logic [BANKS-1:0]                 data_valid,
   input  logic [BANKS-1:0][DATA_BITS-1:0]  read_data,
   output logic [LINKS-1:0]                 egress_valid,
   output logic [LINKS-1:0][DATA_BITS-1:0]  egress_data
 );
 
+  logic [2:0]                       phase;
+  logic [2:0]                       phase_next;
+  logic [LINKS-1:0][BANKS-1:0]      source_select;
   logic [BANKS-1:0]                 beat_valid;
   logic [BANKS-1:0][DATA_BITS-1:0]  beat_data;
-  logic [LINKS-1:0][2:0]            source_bank;
+
+  // Count phases
+  assign phase_next = reset ? 3'd0 : phase + 1'b1;
+
+  always_ff @(posedge clk) begin
+    phase <= phase_next;
+  end
+
+  // Decode the source banks a cycle ahead
+  // Link j takes bank b in phase b + j + 4. Each link has its own one-hot
+  // register, so a select flop drives one bit of valid and 64 of data.
+  for (genvar j = 0; j < LINKS; j++) begin : g_select
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      always_ff @(posedge clk) begin
+        source_select[j][b] <= phase_next == 3'(b + j + 4);
+      end
+    end
+  end
 
   // Register the banks' read data
   always_ff @(posedge clk) begin
@@ -29,20 +48,30 @@ module sbs_output_rotator
     beat_data <= read_data;
   end
 
-  // Route bank b to link phase - b - 4
+  // Route each link's bank through an AND-OR multiplexer
   for (genvar j = 0; j < LINKS; j++) begin : g_link
-    assign source_bank[j] = phase - 3'd4 - 3'(j);
+    logic                 link_valid;
+    logic [DATA_BITS-1:0] link_data;
+
+    always_comb begin
+      link_valid = 1'b0;
+      link_data  = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        link_valid = link_valid | (source_select[j][b] & beat_valid[b]);
+        link_data  = link_data | ({DATA_BITS{source_select[j][b]}} & beat_data[b]);
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (reset) begin
         egress_valid[j] <= 1'b0;
       end else begin
-        egress_valid[j] <= beat_valid[source_bank[j]];
+        egress_valid[j] <= link_valid;
       end
     end
 
     always_ff @(posedge clk) begin
-      egress_data[j] <= beat_data[source_bank[j]];
+      egress_data[j] <= link_data;
     end
   end
 

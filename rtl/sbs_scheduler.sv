@@ -7,7 +7,6 @@ module sbs_scheduler
 ) (
   input  logic                 clk,
   input  logic                 reset,
-  input  logic [2:0]           phase,
   input  logic [FILL_BITS-1:0] egress_fill,
   input  logic                 winner_valid,
   input  logic [SLOT_BITS-1:0] winner_slot,
@@ -19,14 +18,30 @@ module sbs_scheduler
   output logic [SLOT_BITS-1:0] held_slot
 );
 
-  logic take_winner;
-  logic take_bypass;
-  logic issue;
+  logic [2:0] phase;
+  logic [2:0] phase_next;
+  logic       winner_phase;
+  logic       issue_phase;
+  logic       take_winner;
+  logic       take_bypass;
+  logic       issue;
 
-  // Decode this link's winner, bypass and issue cycles
-  assign take_winner = winner_valid && phase == 3'(LINK + 6);
+  // Count phases
+  assign phase_next = reset ? 3'd0 : phase + 1'b1;
+
+  always_ff @(posedge clk) begin
+    phase <= phase_next;
+  end
+
+  // Decode this link's winner and issue phases a cycle ahead
+  always_ff @(posedge clk) begin
+    winner_phase <= phase_next == 3'(LINK + 6);
+    issue_phase  <= phase_next == 3'(LINK + 7);
+  end
+
+  assign take_winner = winner_valid && winner_phase;
   assign take_bypass = bypass_valid && bypass_link == 3'(LINK);
-  assign issue       = phase == 3'(LINK + 7);
+  assign issue       = issue_phase;
 
   // Ask for a cell while empty and not stopped downstream
   assign request = !holding && egress_fill != FILL_BITS'(FILL_STOP);

@@ -5,7 +5,6 @@ module sbs_write_rotator
 (
   input  logic                                        clk,
   input  logic                                        reset,
-  input  logic [2:0]                                  phase,
   input  logic                                        dispatch_valid,
   input  logic [SLOT_BITS-1:0]                        dispatch_slot,
   input  logic [LINKS-1:0][BEATS-1:0][DATA_BITS-1:0]  aligned_data,
@@ -14,7 +13,27 @@ module sbs_write_rotator
   output logic [BANKS-1:0][DATA_BITS-1:0]             write_data
 );
 
-  logic [BANKS-1:0][2:0] source_link;
+  logic [2:0]                   phase;
+  logic [2:0]                   phase_next;
+  logic [BANKS-1:0][LINKS-1:0]  source_select;
+
+  // Count phases
+  assign phase_next = reset ? 3'd0 : phase + 1'b1;
+
+  always_ff @(posedge clk) begin
+    phase <= phase_next;
+  end
+
+  // Decode the source links a cycle ahead
+  // Bank b loads beat b of link i in phase i + b - 1. Each bank has its own
+  // one-hot register, so a select flop drives 64 data bits.
+  for (genvar b = 0; b < BANKS; b++) begin : g_select
+    for (genvar i = 0; i < LINKS; i++) begin : g_link
+      always_ff @(posedge clk) begin
+        source_select[b][i] <= phase_next == 3'(i + b + 7);
+      end
+    end
+  end
 
   // Shift the slot from bank to bank
   always_ff @(posedge clk) begin
@@ -29,18 +48,19 @@ module sbs_write_rotator
     write_slot <= {write_slot[BANKS-2:0], dispatch_slot};
   end
 
-  // Route beat b of the link whose write phase is next to bank b
+  // Route beat b of the selected link to bank b
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic [LINKS-1:0][DATA_BITS-1:0] beat;
+    logic [DATA_BITS-1:0] beat;
 
-    for (genvar i = 0; i < LINKS; i++) begin : g_link
-      assign beat[i] = aligned_data[i][b];
+    always_comb begin
+      beat = '0;
+      for (int i = 0; i < LINKS; i++) begin
+        beat = beat | ({DATA_BITS{source_select[b][i]}} & aligned_data[i][b]);
+      end
     end
 
-    assign source_link[b] = phase + 3'd1 - 3'(b);
-
     always_ff @(posedge clk) begin
-      write_data[b] <= beat[source_link[b]];
+      write_data[b] <= beat;
     end
   end
 
