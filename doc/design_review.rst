@@ -69,7 +69,7 @@ the plan.
      - serious
      - The round trip runs through this element's dispatch register and
        counts the cell an upstream scheduler may still start. Level 15 is
-       shown 32 slots below full (27 needed).
+       shown 32 slots below full (28 needed).
      - Flow-control model (no drop while the upstream obeys); bench run
        ``hotspot``.
    * - R7
@@ -134,7 +134,7 @@ the plan.
        16 present, so about ten cells are dropped.
      - serious
      - Same change as R6: a reserve of 32 slots from the derived round trip
-       of 27 (26 before dispatch read a west copy of the fill register).
+       of 28.
      - Bench run ``hotspot`` with the worst upstream delay; flow-control
        model.
    * - R15

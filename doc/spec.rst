@@ -292,7 +292,9 @@ Flow control
 ~~~~~~~~~~~~
 
 Every ``ingress_fill`` group shows the same level, computed from the
-number of allocated slots (occupancy) in the previous cycle:
+number of allocated slots (occupancy). The level in cycle c counts the
+slots allocated by dispatch registers and freed by read issues up to cycle
+c - 2:
 
 * 15 when occupancy is at least ``STOP_OCCUPANCY`` = 8S - 32 (224 at
   S = 32);
@@ -416,15 +418,17 @@ and write of one address share an edge.
 Flow-control reserve
 ~~~~~~~~~~~~~~~~~~~~
 
-The fill register shows 15 in cycle 0 from the occupancy of cycle -1. The
+The fill register shows 15 in cycle 0 from the allocations up to cycle -2.
+The
 upstream element registers it in cycle 1, and its dispatch sees it one
 cycle later through the west copy of the fill register. It can therefore
 still take a cell by bypass in cycle 1 (read issued by cycle 11) or by a
 winner in cycle 0 (read issued in cycle 3). That cell is on the link by
 cycle 16, and in this element's dispatch register by cycle 26. Dispatch
-allocates at most one slot per cycle, so up to 27 slots are taken after
-the occupancy that raised level 15. The reserve of 32 slots covers that
-and up to five cycles of repeater stations on the two elements.
+allocates at most one slot per cycle, so up to 28 slots (dispatch
+registers -1 to 26) are taken after the occupancy that raised level 15.
+The reserve of 32 slots covers that and up to four cycles of repeater
+stations on the two elements.
 
 Clocks, resets and modes
 ------------------------
@@ -454,6 +458,8 @@ timed normally.
 Core reset
 ~~~~~~~~~~
 
+At power-up, ``rst_n`` must be held low for at least 64 ``clk`` cycles
+with the clock running, because the stretch starts from an unknown state.
 The internal core reset asserts on the second ``clk`` edge after ``rst_n``
 falls and lasts 64 cycles, or until the third edge after ``rst_n`` rises if
 that is later. The stretch is a 64-stage shift register rather than a
