@@ -11,3 +11,8 @@ all: bench
 -include formal/model.mk
 -include flow/synth.mk
 -include flow/pnr.mk
+
+# Continuous integration, as .ci/run calls it
+.PHONY: ci
+ci:
+	THREADS=$(THREADS) scripts/ci.sh

@@ -523,4 +523,80 @@ Ingress links and ``ingress_fill`` are on the west edge, egress links and
 ``egress_fill`` on the east edge, link 0 at the north end of both. APB,
 scan, clocks and resets are on the north edge.
 
-Sizes are filled in from the first synthesis.
+The die is set by the partitions and the strips, not by the top's own
+cells.
+
+.. list-table:: Floorplan of the top level (first placement)
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - figure
+   * - partition
+     - placed bank at 52% utilization, a square core and its margins
+     - 80.352 x 81.000 um
+   * - north and south strips
+     - about 400 signals on about 460 M4 and 340 M6 tracks
+     - 22.08 um
+   * - channels between columns
+     - column step of 92.016 um, at most 12 um
+     - 11.664 um
+   * - channel between the rows
+     - at most 12 um
+     - 11.880 um
+   * - die height
+     - 2 x 81.0 + 11.88 + 2 x 22.08 + margins, on the 1.08 um row pair
+     - 220.32 um
+   * - die width
+     - twice the height
+     - 440.64 um
+   * - west and east regions
+     - what the four columns and three channels leave, 57% west
+     - 45.36 and 35.42 um
+
+Each link edge carries 552 pins (512 data, 8 valid, 32 fill) at a 0.359 um
+pitch on M4. The bank's bus edge carries 206 pins at a 0.351 um pitch on
+M5. At the first global route the strips used at most 37% of any layer,
+so they can be narrowed later.
+
+Each bank has its own grid (M1 and M2 rails, M5 and M6 straps) with supply
+pins on M6. The top joins them with M7 straps and adds an M8 and M9 mesh
+with its supply pins on M9. The static drop limit of 3% per rail is split
+as 1.0% inside a partition and 2.0% at the top, because the drops add.
+
+Size
+----
+
+``SLOTS_PER_BANK`` is 32. The cells were counted at the first synthesis
+and the first placement of each level (placement counts exclude taps and
+include spare cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesis
+     - placement
+     - flops
+   * - ``sbs_bank`` (each of 8)
+     - 20,602
+     - 20,335
+     - 2,065
+   * - ``sbs``
+     - 26,494
+     - 31,594 (first netlist)
+     - 8,774
+   * - total
+     - 191,310
+     - about 194,300
+     -
+
+Timing-driven placement rebuffered the bank and left it 267 cells smaller,
+while the top grew by buffering its long nets. The clock trees and hold
+repair still to come add an estimated 8,000 to 10,000 cells (about a
+quarter of a hold buffer per flop and one clock buffer per 20 flops), which
+brings the total near the planned 203,000. A bank at 33 slots or more
+would need a third SRAM and about 700 cells more per slot, so 32 slots per
+bank is the size nearest the plan that keeps 16 SRAMs. The top is larger
+than its first estimate of 19,000 cells, mostly because of the 9-beat
+aligners (4,608 flops) and the rotators.

@@ -1,0 +1,32 @@
+# Top power grid
+
+read_db $::env(INPUT_ODB)
+
+# Connect the supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Join the rails on M1 and M2 straight to M7 straps, so that M3 to M6 carry
+# no straps in the strips and channels between the partitions
+define_pdn_grid -name core -voltage_domains Core -pins $::env(PDN_PIN_LAYER)
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+
+# Spread the cuts above M6, whose default arrays break the via spacing rules
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Land the M7 straps on the partitions' M6 supply pins
+define_pdn_grid -name partition -voltage_domains Core -macro -cells sbs_bank
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen
+
+write_db $::env(OUTPUT_ODB)

@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of the flow, with timing at SS under the functional
+constraints and ideal clocks. WNS and TNS are taken at the stage reached and
+hold after placement, all in ps. Area is the placed standard-cell area
+without taps, and utilization counts cells, taps and macros over the core.
+A dash marks a figure that the run did not produce. The record of each run
+is named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - sbs_bank
+     - placement, ``scan_en`` unbuffered
+     - +51.2
+     - 0
+     - -8.0
+     - -
+     - -
+     - 2,629.5 (51.9%)
+     - ``sbs_bank_place.rst``
+   * - sbs_bank
+     - placement
+     - +51.2
+     - 0
+     - -8.0
+     - -
+     - -
+     - 2,652.6 (52.3%)
+     - ``sbs_bank_place.rst``
+   * - sbs
+     - global route, views without a clock tree
+     - -971.0
+     - -950,285
+     - -779.5
+     - 0
+     - -
+     - 5,544.7 (60.7%)
+     - ``sbs_place.rst``
+   * - sbs
+     - global route
+     - -777.1
+     - -486,192
+     - -7.7
+     - 0
+     - -
+     - 5,508.4 (60.6%)
+     - ``sbs_place.rst``
+
+The placement entry checks, seen failing on purpose, are recorded in
+``place_entry_checks.rst``.
