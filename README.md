@@ -1,0 +1,71 @@
+# Embayment-SBS
+
+Embayment-SBS is an 8x8 shared-buffer cell switching element for a
+three-stage switch fabric, in the ASAP7 kit at 1.0625 GHz. Eight 64-bit
+ingress links on the west edge write every cell, beat by beat, into one
+buffer of 256 slots spread over eight bank partitions. Each cell leaves on
+the least-loaded egress link that an APB-programmed route table allows,
+oldest cell first on each link, at one cell per cycle in and out. The
+design is one top level (`sbs`) and eight placements of one hardened bank
+partition (`sbs_bank`), each bank with two `fakeregfile_128x64` SRAMs and
+eight oldest-first selection trees.
+
+![Placed top level: eight partitions in two rows, link logic in the west and east regions](runs/sbs_place.png)
+
+The design is **not signed off**. It is at the trial-netlist stage: both
+levels are synthesized at full size and placed on the designed floorplan,
+and the top has had one global route. Clock trees, routing, GDS and the
+whole sign-off run come next.
+
+## Targets and results
+
+| target | specification | measured | source |
+|---|---|---|---|
+| core clock at SS (0.63 V, 100 C) | 941 ps | bank +51.2 ps, top -68.5 ps setup slack after placement, ideal clocks | `runs/sbs_bank_place.rst`, `runs/sbs_place.rst`, commit 9b18ca2 |
+| throughput | 1000 cells per 1000 cycles | 1000 | bench run `workload`, commit 08174e8 |
+| idle-link latency | at most 28 cycles | 24 (10 at best) | bench run `latency`, commit 08174e8 |
+| drops behind an obeying upstream | none | none, peak occupancy 244 of 256 | bench run `hotspot`, commit 08174e8 |
+| SLVT share | at most 35% of cells | bank 27.0%, top 7.7% (synthesis) | `make synth-bank`, `make synth-top`, commit 19f3bb8 |
+| partition starting utilization | 52% | 52.3% after placement | `runs/sbs_bank_place.rst` |
+| channels between partitions | at most 12 um | 11.664 and 11.880 um | `runs/sbs_place.rst` |
+| outline | twice as wide as high | 440.64 x 220.32 um | `runs/sbs_place.rst` |
+| placed cells | about 203,000 | about 194,300 before clock trees and hold repair | `doc/spec.rst`, Size |
+| SRAM macros | 16 | 16 | `runs/sbs_bank_place.rst` |
+| first global route of the top | no overflow | no overflow, strips at most 37% used | `runs/sbs_place.rst` |
+| static IR drop | 1.0% partition, 2.0% top | not run yet | |
+| hold at SS and FF | met | not judged before the clock tree | |
+
+## Using the repository
+
+You need the tools of this machine kind on the PATH: Yosys with
+`read_slang`, OpenROAD and OpenSTA, Verilator, KLayout, the ASAP7 platform
+of OpenROAD-flow-scripts in `$FLOW_HOME`, and the `signoff` command, which
+is the project's sign-off. Only its verdict SIGNOFF PASS counts as signed
+off. The protocol models need Rumur (`apt-get install rumur`).
+
+Make `build/` a link to a folder with room for the databases, or let the
+first make create it.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: functional sign-off checks with mutants at both levels, the bank flow through placement with its early and floorplan checks, and the top's synthesis with its early check |
+| `make bench` | both testbenches, every run, with Verilator |
+| `make model` | the Murphi pipeline and flow-control models, about 6 minutes |
+| `make synth-bank`, `make synth-top` | synthesis of each level |
+| `make place-bank`, `make abstract-bank`, `make place-top`, `make groute-top` | the physical flow, restarting from the first stage whose inputs changed |
+| `make check-floorplan`, `make check-floorplan-top` | floorplan and scan targets on the placed design |
+
+The specification is `doc/spec.rst`, the ports and registers are in
+`doc/interface.rst`, and the design review table is in
+`doc/design_review.rst`. Each run that decided something has a record
+under `runs/`, and `runs/runs.rst` tables them all. Open sign-off items
+stand in `signoff/pending` with their figures.
+
+## Open items
+
+- Setup at the top misses 5% of the period after placement.
+- Clock trees, hold repair, detailed routing, GDS, LVS, DRC, IR drop and
+  the whole sign-off run have not been run at either level.
+- Cells that wait 2,048 or more ticks in the element can leave out of
+  order (row R12 of the design review). A fix by epoch bits is planned
+  before RTL freeze.
