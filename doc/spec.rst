@@ -12,9 +12,8 @@ destination, oldest cell first on each link. The scheme follows
 and 4.
 
 The design has two levels: the top level ``sbs`` and eight copies of one
-hardened bank partition ``sbs_bank``. Ports and registers are listed in
-the interface description (``doc/interface.rst``). This document gives the
-operation, the pipeline, the budgets and the floorplan.
+hardened bank partition ``sbs_bank``. You find the ports and registers in
+the interface description, *Embayment-SBS interface*.
 
 Cell format
 -----------
