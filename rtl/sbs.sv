@@ -43,7 +43,7 @@ module sbs
   logic [LINKS-1:0]                            framing_early;
 
   // Route table, dispatch and free map
-  logic [DESTINATION_BITS-1:0]                 route_index;
+  logic [LINKS-1:0][DESTINATION_BITS-1:0]      route_index;
   logic [LINKS-1:0]                            route_mask;
   logic                                        route_write;
   logic [DESTINATION_BITS-1:0]                 route_write_index;
@@ -327,9 +327,11 @@ module sbs
 
   // Store the cells in the banks
   // The banks take the delayed core reset, which comes from a register.
-  // Scan chains 0 and 1 run through the banks in bank order, and chains 2
-  // and 3 are stitched at placement. candidate_priority stays open until
-  // the merge compares priority.
+  // Scan chains 0 and 1 run through the banks, and chains 2 and 3 are
+  // stitched at placement. The banks are chained from bank 0 along the south
+  // row and back along the north row (0, 4, 5, 6, 7, 3, 2, 1), so that both
+  // ends lie below the scan pins and no hop crosses the die.
+  // candidate_priority stays open until the merge compares priority.
   assign bank_reset_n = !reset_delayed;
   assign bank_scan[0] = scan_in[BANK_SCAN_CHAINS-1:0];
 
@@ -387,8 +389,8 @@ module sbs
     .candidate_priority  (),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
-    .scan_in             (bank_scan[1]),
-    .scan_out            (bank_scan[2])
+    .scan_in             (bank_scan[7]),
+    .scan_out            (bank_scan[8])
   );
 
   sbs_bank u_bank_2 (
@@ -416,8 +418,8 @@ module sbs
     .candidate_priority  (),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
-    .scan_in             (bank_scan[2]),
-    .scan_out            (bank_scan[3])
+    .scan_in             (bank_scan[6]),
+    .scan_out            (bank_scan[7])
   );
 
   sbs_bank u_bank_3 (
@@ -445,8 +447,8 @@ module sbs
     .candidate_priority  (),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
-    .scan_in             (bank_scan[3]),
-    .scan_out            (bank_scan[4])
+    .scan_in             (bank_scan[5]),
+    .scan_out            (bank_scan[6])
   );
 
   sbs_bank u_bank_4 (
@@ -474,8 +476,8 @@ module sbs
     .candidate_priority  (),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
-    .scan_in             (bank_scan[4]),
-    .scan_out            (bank_scan[5])
+    .scan_in             (bank_scan[1]),
+    .scan_out            (bank_scan[2])
   );
 
   sbs_bank u_bank_5 (
@@ -503,8 +505,8 @@ module sbs
     .candidate_priority  (),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
-    .scan_in             (bank_scan[5]),
-    .scan_out            (bank_scan[6])
+    .scan_in             (bank_scan[2]),
+    .scan_out            (bank_scan[3])
   );
 
   sbs_bank u_bank_6 (
@@ -532,8 +534,8 @@ module sbs
     .candidate_priority  (),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
-    .scan_in             (bank_scan[6]),
-    .scan_out            (bank_scan[7])
+    .scan_in             (bank_scan[3]),
+    .scan_out            (bank_scan[4])
   );
 
   sbs_bank u_bank_7 (
@@ -561,8 +563,8 @@ module sbs
     .candidate_priority  (),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
-    .scan_in             (bank_scan[7]),
-    .scan_out            (bank_scan[8])
+    .scan_in             (bank_scan[4]),
+    .scan_out            (bank_scan[5])
   );
 
   assign scan_out = {(TOP_SCAN_CHAINS - BANK_SCAN_CHAINS)'(0), bank_scan[BANKS]};

@@ -10,6 +10,7 @@ module sbs_core_reset
 );
 
   logic                     synced_n;
+  logic                     stretching;
   logic [RESET_STRETCH-1:0] elapsed;
 
   // Synchronize the pin
@@ -20,7 +21,7 @@ module sbs_core_reset
   );
 
   // Hold the reset until the stretch has elapsed
-  assign reset = !synced_n || (reset_delayed && !elapsed[RESET_STRETCH-1]);
+  assign reset = !synced_n || (stretching && !elapsed[RESET_STRETCH-1]);
 
   // Count reset cycles as a thermometer
   // A shift register rather than a binary counter, so that the count is
@@ -36,6 +37,14 @@ module sbs_core_reset
   // Delay a copy for the links and banks
   always_ff @(posedge clk) begin
     reset_delayed <= reset;
+  end
+
+  // Keep a local copy of the delayed reset for the stretch
+  // reset_delayed loads every link and bank and is placed among them, far
+  // from this gate. Feeding the gate from its own register keeps the root of
+  // the core reset tree beside the synchronizer.
+  always_ff @(posedge clk) begin
+    stretching <= reset;
   end
 
 endmodule

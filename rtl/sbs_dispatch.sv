@@ -13,8 +13,8 @@ module sbs_dispatch
   input  logic [LINKS-1:0][DESTINATION_BITS-1:0]       header_destination,
   input  logic [LINKS-1:0]                             header_priority,
 
-  // Route table
-  output logic [DESTINATION_BITS-1:0]                  route_index,
+  // Route table, one index per mask bit
+  output logic [LINKS-1:0][DESTINATION_BITS-1:0]       route_index,
   input  logic [LINKS-1:0]                             route_mask,
 
   // Downstream fill levels and read issues
@@ -42,8 +42,9 @@ module sbs_dispatch
   logic [2:0]                        phase;
   logic [2:0]                        phase_next;
   logic [LINKS-1:0]                  phase_select;
+  logic [LINKS-1:0][LINKS-1:0]       destination_select;
 
-  logic [DESTINATION_BITS-1:0]       lookup_destination;
+  logic [LINKS-1:0][DESTINATION_BITS-1:0] lookup_destination;
   logic                              lookup_valid;
   logic [TIMESTAMP_BITS-1:0]         lookup_timestamp;
   logic                              lookup_priority;
@@ -85,19 +86,45 @@ module sbs_dispatch
   end
 
   always_comb begin
-    lookup_destination = '0;
-    lookup_valid       = 1'b0;
-    lookup_timestamp   = '0;
-    lookup_priority    = 1'b0;
+    lookup_valid     = 1'b0;
+    lookup_timestamp = '0;
+    lookup_priority  = 1'b0;
     for (int i = 0; i < LINKS; i++) begin
-      lookup_destination = lookup_destination | ({DESTINATION_BITS{lookup[i]}} & header_destination[i]);
-      lookup_valid       = lookup_valid | (lookup[i] & header_valid[i]);
-      lookup_timestamp   = lookup_timestamp | ({TIMESTAMP_BITS{lookup[i]}} & header_timestamp[i]);
-      lookup_priority    = lookup_priority | (lookup[i] & header_priority[i]);
+      lookup_valid     = lookup_valid | (lookup[i] & header_valid[i]);
+      lookup_timestamp = lookup_timestamp | ({TIMESTAMP_BITS{lookup[i]}} & header_timestamp[i]);
+      lookup_priority  = lookup_priority | (lookup[i] & header_priority[i]);
+    end
+  end
+
+  // Select the destination once for each route mask bit
+  // The destination feeds the 64-way route table read in the same cycle, so
+  // each mask bit gets its own select registers and destination copy. A
+  // single select or destination net would otherwise span the whole table.
+  for (genvar m = 0; m < LINKS; m++) begin : g_destination
+    for (genvar i = 0; i < LINKS; i++) begin : g_link
+      always_ff @(posedge clk) begin
+        destination_select[m][i] <= phase_next == 3'(i + 5);
+      end
+    end
+
+    always_comb begin
+      lookup_destination[m] = '0;
+      for (int i = 0; i < LINKS; i++) begin
+        lookup_destination[m] = lookup_destination[m] | ({DESTINATION_BITS{destination_select[m][i]}} & header_destination[i]);
+      end
     end
   end
 
   assign route_index = lookup_destination;
+
+  // Check the select copies against the lookup decode
+  always @(posedge clk) begin
+    if (!reset) begin
+      for (int m = 0; m < LINKS; m++) begin
+        assert (destination_select[m] == lookup);
+      end
+    end
+  end
 
   // Register the route lookup
   always_ff @(posedge clk) begin

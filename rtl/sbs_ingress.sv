@@ -21,6 +21,7 @@ module sbs_ingress
   localparam int BEAT_BITS = $clog2(BEATS);
 
   logic                 in_valid;
+  logic                 in_valid_copy;
   logic [DATA_BITS-1:0] in_data;
 
   logic                 waiting;
@@ -31,6 +32,8 @@ module sbs_ingress
   logic [BEAT_BITS-1:0] discarded;
 
   logic                 header_now;
+  logic                 header_idle;
+  logic                 header_select;
   logic                 cut_now;
   logic                 early_now;
   logic                 keep_data;
@@ -48,8 +51,9 @@ module sbs_ingress
   // No reset here, so that valid in the last cycle of a reset is seen by
   // the framer when it leaves reset.
   always_ff @(posedge clk) begin
-    in_valid <= link_valid;
-    in_data  <= link_data;
+    in_valid      <= link_valid;
+    in_valid_copy <= link_valid;
+    in_data       <= link_data;
   end
 
   // Classify the beat in the ingress register
@@ -159,15 +163,40 @@ module sbs_ingress
 
   assign header_valid = header_now || pending;
 
+  // Register the framer's idle state for the destination select
+  // The destination feeds the route lookup in the same cycle, so its select
+  // is formed from two registers of its own rather than from header_now,
+  // which loads every staged data bit. in_valid_copy holds in_valid, and
+  // header_idle the next value of !waiting && !in_cell && !discarding, so
+  // header_select always equals header_now.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      header_idle <= 1'b0;
+    end else begin
+      header_idle <= !(waiting && in_valid)
+                     && !(header_now || (in_cell && beat != BEAT_BITS'(BEATS - 1)))
+                     && !(early_now || (discarding && in_valid && discarded != BEAT_BITS'(BEATS - 1)));
+    end
+  end
+
+  assign header_select = in_valid_copy && header_idle;
+
   // Pick the header from wherever it is now
-  assign header_timestamp   = header_now   ? in_data[TIMESTAMP_LSB +: TIMESTAMP_BITS] :
-                              stage_header ? stage_data[TIMESTAMP_LSB +: TIMESTAMP_BITS] :
-                                             aligned_data[0][TIMESTAMP_LSB +: TIMESTAMP_BITS];
-  assign header_destination = header_now   ? in_data[DESTINATION_LSB +: DESTINATION_BITS] :
-                              stage_header ? stage_data[DESTINATION_LSB +: DESTINATION_BITS] :
-                                             aligned_data[0][DESTINATION_LSB +: DESTINATION_BITS];
-  assign header_priority    = header_now   ? in_data[PRIORITY_BIT] :
-                              stage_header ? stage_data[PRIORITY_BIT] :
-                                             aligned_data[0][PRIORITY_BIT];
+  assign header_timestamp   = header_now    ? in_data[TIMESTAMP_LSB +: TIMESTAMP_BITS] :
+                              stage_header  ? stage_data[TIMESTAMP_LSB +: TIMESTAMP_BITS] :
+                                              aligned_data[0][TIMESTAMP_LSB +: TIMESTAMP_BITS];
+  assign header_destination = header_select ? in_data[DESTINATION_LSB +: DESTINATION_BITS] :
+                              stage_header  ? stage_data[DESTINATION_LSB +: DESTINATION_BITS] :
+                                              aligned_data[0][DESTINATION_LSB +: DESTINATION_BITS];
+  assign header_priority    = header_now    ? in_data[PRIORITY_BIT] :
+                              stage_header  ? stage_data[PRIORITY_BIT] :
+                                              aligned_data[0][PRIORITY_BIT];
+
+  // Check the header select against the framer
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (header_select == header_now);
+    end
+  end
 
 endmodule

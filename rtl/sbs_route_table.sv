@@ -3,16 +3,16 @@
 module sbs_route_table
   import sbs_pkg::*;
 (
-  input  logic                        clk,
-  input  logic                        reset,
-  input  logic                        test_mode,
-  input  logic                        write_enable,
-  input  logic [DESTINATION_BITS-1:0] write_index,
-  input  logic [LINKS-1:0]            write_mask,
-  input  logic [DESTINATION_BITS-1:0] lookup_index,
-  output logic [LINKS-1:0]            lookup_mask,
-  input  logic [DESTINATION_BITS-1:0] read_index,
-  output logic [LINKS-1:0]            read_mask
+  input  logic                                   clk,
+  input  logic                                   reset,
+  input  logic                                   test_mode,
+  input  logic                                   write_enable,
+  input  logic [DESTINATION_BITS-1:0]            write_index,
+  input  logic [LINKS-1:0]                       write_mask,
+  input  logic [LINKS-1:0][DESTINATION_BITS-1:0] lookup_index,
+  output logic [LINKS-1:0]                       lookup_mask,
+  input  logic [DESTINATION_BITS-1:0]            read_index,
+  output logic [LINKS-1:0]                       read_mask
 );
 
   localparam int ENTRIES = 1 << DESTINATION_BITS;
@@ -47,8 +47,12 @@ module sbs_route_table
     assign entry[d] = mask;
   end
 
-  // Read for dispatch and for the registers
-  assign lookup_mask = entry[lookup_index];
-  assign read_mask   = entry[read_index];
+  // Read for dispatch, each mask bit through its own index copy
+  for (genvar l = 0; l < LINKS; l++) begin : g_lookup
+    assign lookup_mask[l] = entry[lookup_index[l]][l];
+  end
+
+  // Read for the registers
+  assign read_mask = entry[read_index];
 
 endmodule

@@ -56,6 +56,51 @@ is named in the last column.
      - -
      - 5,508.4 (60.6%)
      - ``sbs_place.rst``
+   * - sbs
+     - placement, phase counter in each unit
+     - -68.5
+     - -909
+     - -7.7
+     - -
+     - -
+     - 5,363.4 (60.5%)
+     - ``sbs_place.rst``
+   * - sbs
+     - placement, destination select copies, merge registers held east
+     - -49.1
+     - -97
+     - -7.7
+     - -
+     - -
+     - 5,465.9 (60.6%)
+     - ``sbs_place.rst``
+   * - sbs
+     - placement, registered framer idle state
+     - -139.4
+     - -73,844
+     - -7.7
+     - -
+     - -
+     - 5,476.9 (60.6%)
+     - ``sbs_place.rst``
+   * - sbs
+     - placement, valid copy and stretch register
+     - +3.7
+     - 0
+     - -7.7
+     - -
+     - -
+     - 5,469.1 (60.6%)
+     - ``sbs_place.rst``
+   * - sbs
+     - global route, valid copy and stretch register
+     - -200.0
+     - -767
+     - -7.7
+     - 0
+     - -
+     - 5,469.1 (60.6%)
+     - ``sbs_place.rst``
 
 The placement entry checks, seen failing on purpose, are recorded in
 ``place_entry_checks.rst``.

@@ -1,10 +1,10 @@
-First placement and global route of sbs
-=======================================
+Placement and global route of sbs
+=================================
 
-The top level was placed on the abstract of the placed bank partition and
-routed globally once, with ``make groute-top`` on 4 pinned threads. The run
-takes about 9 minutes, of which global placement takes 5 and global routing
-2.5.
+The top level is placed on the abstract of the placed bank partition with
+``make place-top`` and routed globally with ``make groute-top``, on 4 pinned
+threads. Placement takes about 9 minutes, of which global placement takes 7,
+and global routing another 2.
 
 Floorplan
 ---------
@@ -41,8 +41,9 @@ top's own cells. The figures below replace the first estimates of the plan
      - 437.184 - 4 x 80.352 - 3 x 11.664 = 80.8 um, 57% west
      - 45.36 and 35.42 um
 
-The top netlist has 27,272 cells and 8,538 flops. With scan twins the cells
-take 4,920 um2, which is 11.4% of the 43,300 um2 outside the partitions.
+The top netlist has 26,815 cells and 8,855 flops. Placed, with scan twins
+and repair buffers, they take 5,469 um2, which is 12.6% of the 43,300 um2
+outside the partitions.
 North-row partitions are placed R0 and south-row partitions MX, every
 origin on the 0.432 um grid (sites and M5 tracks) and the 0.27 um row grid,
 so the partition pins land on the top's M5 tracks. The channels carry soft
@@ -61,11 +62,13 @@ pitches of 0.078 um (V6, V7) and 0.114 um (V8) to keep the via spacing rules.
 Scan
 ----
 
-All flops except the six in the two reset synchronizers were swapped for SDFH
-(8,532 of 8,538). Chains 0 and 1 already run through the eight partitions in
-the RTL. The 8,473 scan flops on ``clk`` form chain 2 and the 59 on
-``apb_clk`` form chain 3, stitched by location with 29,248 and 121 um of
-wire between flops.
+All flops except the six in the two reset synchronizers are swapped for SDFH
+(8,849 of 8,855). Chains 0 and 1 run through the eight partitions in the
+RTL, in the bank order 0, 4, 5, 6, 7, 3, 2, 1. Both chains enter at bank 0
+and leave at bank 1, whose scan pins lie right below the top's scan pins,
+and no hop crosses the die. The 8,790 scan flops on ``clk`` form chain 2 and
+the 59 on ``apb_clk`` form chain 3, stitched by location with 30,469 and
+132 um of wire between flops.
 
 Partition abstract
 ------------------
@@ -107,12 +110,200 @@ The placement database of the bank keeps no tree.
 The first run was made on the previous top netlist (26,975 cells), so its
 figures show the effect of the views only roughly.
 
+Setup closure at placement
+--------------------------
+
+The netlist with a phase counter in each unit placed with a setup WNS of
+-68.5 ps and a TNS of -909 ps. Each later run started again from synthesis
+with the fixes that the paths of the previous run called for. Timing is at
+SS with the functional constraints, derates, uncertainty and ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - WNS (ps)
+     - TNS (ps)
+     - worst endpoint
+   * - 0
+     - phase counter in each unit
+     - -68.5
+     - -909
+     - ``u_dispatch.route_allowed[1]``
+   * - 1
+     - destination select copies, merge registers held east, bank chain order
+     - -49.1
+     - -97
+     - ``u_dispatch.route_allowed[2]``
+   * - 2
+     - registered framer idle state for the header select
+     - -139.4
+     - -73,844
+     - ``u_output_rotator.egress_valid[5]``
+   * - 3
+     - copy of the ingress valid register for the select, local stretch
+       register in the core reset
+     - +3.7
+     - 0
+     - ``u_dispatch.route_allowed[2]``
+
+Route lookup
+~~~~~~~~~~~~
+
+In run 0 the one-hot ``phase_select`` register that picks the link being
+looked up also selected the timestamp, priority and valid bits and the queue
+releases, so it reached the destination multiplexer through 210 ps of
+buffers and wire. The six destination bits then spread over the whole route
+table through another 170 ps of buffers::
+
+     0.0 ^ u_dispatch.phase_select[1]$_DFF_P_/CLK
+    77.3 v u_dispatch.phase_select[1]$_DFF_P_/QN
+   290.7 v _32756_/B (AO21x1_ASAP7_75t_R)
+   526.6 v _32762_/Y (AND3x1_ASAP7_75t_SL)
+   696.9 v place10420/Y (BUFx6f_ASAP7_75t_L)
+   945.0 ^ u_dispatch.route_allowed[1]$_DFF_P_/D
+   -68.5   slack (VIOLATED)
+
+Dispatch now keeps eight copies of the lookup select
+(``destination_select``), one for each bit of the route mask. Each copy
+forms its own destination, which reads only its own mask bit of the 64
+entries, so a select register drives six loads and a destination bit one
+eighth of the table. The lookup stays in phase i + 5. This adds 64 flops.
+
+The select then left the path, and the header itself became late. The
+ingress picks the header from its register, its stage or its aligner by
+``header_now``, which decodes four framer registers and loads every staged
+data bit (run 1)::
+
+    85.7 ^ g_ingress[4].u_ingress.in_cell$_SDFF_PP0_/QN
+   246.1 v place13411/Y (BUFx2_ASAP7_75t_L)
+   387.9 v _31433_/Y (AO21x2_ASAP7_75t_R)
+   490.9 v _32958_/C1 (OA222x2_ASAP7_75t_R)
+   920.2 ^ u_dispatch.route_allowed[2]$_DFF_P_/D
+   -49.1   slack (VIOLATED)
+
+Run 2 registered the framer's next idle state (``header_idle``) for the
+select. The path then started at ``in_valid``, which also feeds the framer,
+and still crossed 171 ps of buffers before the select (-35.4 ps). Run 3
+forms ``header_select`` from ``header_idle`` and a copy of the ingress valid
+register (``in_valid_copy``), and uses it for the destination bits alone.
+The timestamp and priority go back to ``header_now``. The worst path now
+starts at the header data and is lookup logic and the wire from the link to
+dispatch::
+
+    67.3 v g_ingress[7].u_ingress.in_data[16]$_DFF_P_/QN
+   243.5 v _31477_/Y (AO31x2_ASAP7_75t_R)
+   409.1 v place13017/Y (BUFx2_ASAP7_75t_L)
+   870.9 ^ u_dispatch.route_allowed[2]$_DFF_P_/D
+     3.7   slack (MET)
+
+Assertions check every cycle that ``header_select`` equals ``header_now``
+and that each select copy equals the lookup decode. Each was seen to fail
+once on a scratch copy of the RTL with a fault put in: ``header_idle``
+without the early-start term stops the framing run with
+``Assertion failed in sbs_tb.dut.g_ingress[7].u_ingress``, and select
+copies decoded one phase early stop the route run at
+``sbs_dispatch.sv:126: Assertion failed``.
+
+Merge
+~~~~~
+
+Without regions, global placement had put each merge input register next
+to the candidate pins of its bank, so bank 7's timestamp sat at
+(368.8, 20.8) um in the south strip and the winner at (197.5, 202.8) um in
+the north strip. Of the 943 ps arrival, 290 ps was buffers and wire before
+the compare and 573 ps the compare and winner select (run 0)::
+
+    79.3 v u_merge.merge_timestamp[84]$_DFF_P_/QN
+   265.4 v wire14640/Y (BUFx16f_ASAP7_75t_R)
+   369.9 ^ _25488_/Y (INVx1_ASAP7_75t_R)
+   942.8 ^ u_merge.winner_slot[4]$_DFF_P_/D
+   -59.3   slack (VIOLATED)
+
+The regions of the plan were not enforced. A trial that held the unit
+flops in west and east fences (``dbRegion`` with a ``dbGroup``) had stopped
+in global placement::
+
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation
+
+The logic alone fits the cycle, so the wire was moved instead of the logic
+shortened. Global placement now starts with the 191 merge registers held
+FIRM in rows 12 um wide, 2 um east of the partitions at the middle of the
+die (``CLUSTER_FLOPS`` in ``flow/global_place.tcl``), and releases them to
+detailed placement. The compare logic gathers between them. The paths from
+the bank candidate registers carry wire alone for a whole cycle and take up
+the distance. No stage was added, so the selection loop keeps its spare
+cycle. The step stops global placement when the pattern matches no
+register (``cluster: no register matches no_such_unit.*``) or when the rows
+cannot take them all (``cluster: 191 of 191 registers found no row`` at a
+width of 1 um), and each stop was seen once in a scratch session.
+
+.. list-table:: Merge paths (worst slack in ps, a dash where not measured)
+   :header-rows: 1
+
+   * - endpoint
+     - run 0
+     - run 1
+     - run 3
+   * - ``u_merge.winner_slot``
+     - -59.3
+     - +53.6
+     - +53.0
+   * - merge input registers
+     - -
+     - +36.2
+     - +89.2
+   * - ``candidate_link`` and ``clear_*`` at the banks
+     - -
+     - +237.5
+     - +216.9
+
+The spare groups follow the merge and now sit at (410.8, 107.7 to 112.5) um.
+
+Scan outputs
+~~~~~~~~~~~~
+
+Chains 0 and 1 ended at bank 7, whose scan outputs at (374.3, 104.1) um are
+about 300 um from the scan pins at (191, 220) um, so the half-cycle output
+budget was missed in the functional mode::
+
+   168.5 v u_bank_7/scan_out[1] (sbs_bank)
+   386.6 v place13606/Y (BUFx6f_ASAP7_75t_L)
+   458.8 v scan_out[1] (out)
+   -15.8   slack (VIOLATED)
+
+The chain order fix under `Scan`_ ends both chains at bank 1, about 104 um
+below the pins. The port budgets are unchanged. ``scan_out[0]`` and
+``scan_out[1]`` now meet them with 139.6 and 163.9 ps, and the inputs into
+bank 0 with 200.9 ps.
+
+Core reset
+~~~~~~~~~~
+
+Run 2 failed on the synchronous core reset in 1,638 of its 3,000 worst
+endpoints::
+
+    97.2 v u_core_reset.reset_delayed$_DFF_P_/QN
+   329.9 v _22893_/A (INVx2_ASAP7_75t_L)
+   572.0 v _24083_/Y (AOI21x1_ASAP7_75t_R)
+  1029.2 v u_output_rotator.egress_valid[5]$_SDFF_PP0_/D
+  -139.4   slack (VIOLATED)
+
+The core reset is formed from the synchronizer, the stretch count and
+``reset_delayed``. ``reset_delayed`` also resets every link and bank, so it
+is placed among them, and the gate waited 475 ps for it before the reset
+tree even started. Runs 0 and 1 met these paths only because of where the
+register happened to land. A register of its own (``stretching``) now
+feeds the gate beside the synchronizer. In run 3 the worst path from the
+core reset has 89.2 ps of slack.
+
 Results
 -------
 
-Timing is taken at SS with the functional constraints, derates and
-uncertainty, ideal clocks at the top, and placement parasitics (global
-route parasitics for the second column).
+Timing is taken on run 3 at SS with the functional constraints, derates,
+uncertainty and ideal clocks, with placement parasitics after placement
+and global route parasitics after global route.
 
 .. list-table::
    :header-rows: 1
@@ -121,16 +312,16 @@ route parasitics for the second column).
      - after placement
      - after global route
    * - setup WNS
-     - -519.7 ps
-     - -777.1 ps
+     - +3.7 ps
+     - -200.0 ps
    * - setup TNS
-     - -342.2 ns
-     - -486.2 ns
+     - 0
+     - -766.6 ps
    * - hold WNS (ideal clocks)
      - -7.7 ps
      - not reported
    * - placed cells (no taps), flops, buffers
-     - 31,594, 8,538, 6,610
+     - 30,273, 8,855, 5,841
      -
    * - utilization (cells, taps and partitions)
      - 60.6%
@@ -139,42 +330,24 @@ route parasitics for the second column).
      -
      - 0 on every layer
 
-Of the 400 worst setup endpoints on ``clk``, 394 start at the ``phase``
-counter and 6 at ``u_merge.merge_timestamp``:
+After global route 19 endpoints fail. They are the write rotator, the route
+lookup, the output rotator and ``scan_out[2]``, and in each the loss is in
+long wires that placement repair drove with small buffers::
 
-.. list-table::
-   :header-rows: 1
+     0.0 ^ u_write_rotator.source_select[48]$_DFF_P_/CLK
+   425.7 v place12377/Y (BUFx3_ASAP7_75t_L)
+   627.5 v wire16756/Y (BUFx16f_ASAP7_75t_R)
+   805.7 v place12376/Y (BUFx3_ASAP7_75t_L)
+   981.7 v place12375/Y (BUFx3_ASAP7_75t_L)
+  1070.3 v u_write_rotator.write_data[439]$_DFF_P_/D
+  -200.0   slack (VIOLATED)
 
-   * - start
-     - end
-     - slack
-   * - ``phase[2]``
-     - ``u_output_rotator.egress_data[142]``
-     - -519.7 ps
-   * - ``phase[*]``
-     - ``u_output_rotator.egress_valid[6]``
-     - -517.9 ps
-   * - ``u_merge.merge_timestamp[38]``
-     - ``u_merge.winner_slot[7]``
-     - -517.6 ps
+Three BUFx3 segments of about 30 fF each take 176 to 178 ps on route
+parasitics. Timing repair after global route, which the flow does not run
+yet, is the next step for these paths. A change of the RTL is not called
+for by them.
 
-One ``phase`` register drives the selects of the write rotator in the west,
-the output rotator in the east and the merge, so its net spans the die. On
-the worst path about 1,040 ps of the 1,388 ps arrival is buffers and wire,
-before and after the select decode. A copy of the counter in each unit that
-uses it, reset together, would remove most of that wire. The merge path has
-about 16 levels of logic for the eight-way oldest-first compare and the
-winner select, and because the merge flops spread between the partitions'
-candidate pins, about 600 ps of its 1,405 ps arrival is buffers and wire.
-Both call for RTL changes.
-
-Paths into the partitions meet their budgets with 169 ps or more to spare,
-and paths from the partitions to top-level registers with 337 ps or more.
-The end of chain 0, from bank 7 to ``scan_out[0]``, misses its half-cycle
-output budget by 2 ps.
-
-The first global route removed its overflow in 7 extra iterations and ended
-with none. Track use in the strips and channels, from the route guides:
+Track use in the strips and channels, from the route guides:
 
 .. list-table::
    :header-rows: 1
@@ -187,65 +360,58 @@ with none. Track use in the strips and channels, from the route guides:
      - M6
      - M7
    * - north strip
-     - 33.0%
-     - 15.1%
-     - 36.4%
-     - 3.7%
-     - 25.7%
-     - 0.0%
+     - 33.5%
+     - 17.4%
+     - 40.4%
+     - 4.6%
+     - 30.3%
+     - 0.1%
    * - south strip
-     - 24.6%
-     - 7.7%
+     - 24.5%
+     - 5.1%
      - 28.7%
-     - 3.1%
-     - 20.3%
+     - 2.6%
+     - 13.2%
      - 0.0%
    * - channel between the rows
-     - 11.9%
-     - 1.7%
-     - 7.7%
-     - 0.7%
-     - 1.8%
+     - 15.7%
+     - 1.5%
+     - 15.3%
+     - 0.8%
+     - 8.5%
      - 0.0%
    * - channels between columns, the highest of three
-     - 1.6%
-     - 17.4%
+     - 2.3%
+     - 15.0%
+     - 2.2%
+     - 13.0%
      - 0.7%
-     - 3.2%
-     - 0.2%
-     - 0.0%
+     - 0.6%
 
-The strips are less than 40% used on any layer, so they can be narrowed.
-Each micron taken off both strips takes 2 um off the die height and, at the
-2:1 outline, 4 um off the width, which the west and east regions lose.
+The north strip now carries up to 40.4% of M4, so it can still be narrowed,
+but by less than the first route suggested.
 
 .. image:: sbs_place.png
    :width: 600
 
-Unit regions
-------------
+The merge registers show as the block east of the partitions at mid height,
+with the spare cells beside them.
 
-Without regions, global placement puts each unit where its connections pull
-it: the ingress and route table in the west, the output rotator in the east,
-the egress schedulers in the north-west beside dispatch and the free map, and
-the merge along the south strip between the partitions. A trial that held
-the unit flops in west and east fences (``dbRegion`` with a ``dbGroup``)
-stopped in global placement::
-
-   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation
-
-so the regions of the plan are not enforced yet. The four spare groups are
-kept in the east region at the heights of the merge.
-
-The early sign-off run (``signoff run signoff/sbs.toml --early``) on
+The early sign-off run (``signoff run signoff/sbs.toml --early``) on run 3's
 ``9_place.odb`` ended SIGNOFF PARTIAL with lock, placement (taps),
 exceptions, constrained and sdc passed. It notes that ``rst_n`` and
-``apb_rst_n`` are timed by ``set_max_delay`` alone.
+``apb_rst_n`` are timed by ``set_max_delay`` alone. ``make
+check-floorplan-top`` passes.
 
 Not run
 -------
 
 No clock tree, timing repair, hold repair, detailed route, DRC or IR
-analysis was run. Hold was not judged. The partition is timed through views
-of a placed database with a trial tree, so every figure across the partition
-boundary is an estimate.
+analysis was run, and hold was not judged. The scan chains were not shifted
+in simulation, so the new bank order is checked only by the chain trace of
+``make check-floorplan-top``. Placement leaves seven slew violations. Two
+are the ``D`` and ``SETN`` pins of ``u_core_reset.u_sync.capture_n`` at
+478 ps, on a tie net that repair leaves alone, which calls for a tie cell of
+their own. Five are on the long wires from the banks to the merge inputs,
+up to 353 ps. The partition is timed through views of a placed database with
+a trial tree, so every figure across the partition boundary is an estimate.
