@@ -555,8 +555,15 @@ cells.
 
 Each link edge carries 552 pins (512 data, 8 valid, 32 fill) at a 0.359 um
 pitch on M4. The bank's bus edge carries 206 pins at a 0.351 um pitch on
-M5. At the first global route the strips used at most 37% of any layer,
-so they can be narrowed later.
+M5. At the first global route the strips used at most 40.4% of any
+layer, so they can be narrowed later. The merge registers are held east of
+the partitions at mid height, with the spare cells beside them, so that
+the eight candidate buses and the winner logic stay short.
+
+The bank scan chains 0 and 1 run through the partitions in the order 0, 4,
+5, 6, 7, 3, 2, 1, so that both chains end below the scan pins on the north
+edge. Chain 2 holds the top's own flops on ``clk`` and chain 3 those on
+``apb_clk``.
 
 Each bank has its own grid (M1 and M2 rails, M5 and M6 straps) with supply
 pins on M6. The top joins them with M7 straps and adds an M8 and M9 mesh
@@ -582,12 +589,12 @@ include spare cells).
      - 20,335
      - 2,065
    * - ``sbs``
-     - 26,494
-     - 31,594 (first netlist)
-     - 8,774
+     - 26,815
+     - 30,273
+     - 8,855
    * - total
-     - 191,310
-     - about 194,300
+     - 191,631
+     - about 192,950
      -
 
 Timing-driven placement rebuffered the bank and left it 267 cells smaller,

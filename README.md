@@ -21,7 +21,7 @@ whole sign-off run come next.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 941 ps | bank +51.2 ps, top -68.5 ps setup slack after placement, ideal clocks | `runs/sbs_bank_place.rst`, `runs/sbs_place.rst`, commit 9b18ca2 |
+| core clock at SS (0.63 V, 100 C) | 941 ps | setup slack after placement, ideal clocks: bank +51.2 ps, top +3.7 ps (-200 ps after global route, before repair) | `runs/sbs_bank_place.rst`, `runs/sbs_place.rst`, commit 9d9701c |
 | throughput | 1000 cells per 1000 cycles | 1000 | bench run `workload`, commit 08174e8 |
 | idle-link latency | at most 28 cycles | 24 (10 at best) | bench run `latency`, commit 08174e8 |
 | drops behind an obeying upstream | none | none, peak occupancy 244 of 256 | bench run `hotspot`, commit 08174e8 |
@@ -29,9 +29,9 @@ whole sign-off run come next.
 | partition starting utilization | 52% | 52.3% after placement | `runs/sbs_bank_place.rst` |
 | channels between partitions | at most 12 um | 11.664 and 11.880 um | `runs/sbs_place.rst` |
 | outline | twice as wide as high | 440.64 x 220.32 um | `runs/sbs_place.rst` |
-| placed cells | about 203,000 | about 194,300 before clock trees and hold repair | `doc/spec.rst`, Size |
+| placed cells | about 203,000 | about 192,950 before clock trees and hold repair | `doc/spec.rst`, Size |
 | SRAM macros | 16 | 16 | `runs/sbs_bank_place.rst` |
-| first global route of the top | no overflow | no overflow, strips at most 37% used | `runs/sbs_place.rst` |
+| first global route of the top | no overflow | no overflow, strips at most 40.4% used | `runs/sbs_place.rst` |
 | static IR drop | 1.0% partition, 2.0% top | not run yet | |
 | hold at SS and FF | met | not judged before the clock tree | |
 
@@ -63,7 +63,9 @@ stand in `signoff/pending` with their figures.
 
 ## Open items
 
-- Setup at the top misses 5% of the period after placement.
+- The top misses setup by 200 ps after global route, on long wires that
+  placement repair drove with small buffers. Timing repair after global
+  route is the next step.
 - Clock trees, hold repair, detailed routing, GDS, LVS, DRC, IR drop and
   the whole sign-off run have not been run at either level.
 - Cells that wait 2,048 or more ticks in the element can leave out of
