@@ -25,7 +25,7 @@ whole sign-off run come next.
 | throughput | 1000 cells per 1000 cycles | 1000 | bench run `workload`, commit 08174e8 |
 | idle-link latency | at most 28 cycles | 24 (10 at best) | bench run `latency`, commit 08174e8 |
 | drops behind an obeying upstream | none | none, peak occupancy 244 of 256 | bench run `hotspot`, commit 08174e8 |
-| SLVT share | at most 35% of cells | bank 27.0%, top 7.7% (synthesis) | `make synth-bank`, `make synth-top`, commit 19f3bb8 |
+| SLVT share | at most 35% of cells | bank 27.0%, top 7.9% (synthesis) | `make synth-bank`, `make synth-top`, commit 9d9701c |
 | partition starting utilization | 52% | 52.3% after placement | `runs/sbs_bank_place.rst` |
 | channels between partitions | at most 12 um | 11.664 and 11.880 um | `runs/sbs_place.rst` |
 | outline | twice as wide as high | 440.64 x 220.32 um | `runs/sbs_place.rst` |
