@@ -69,8 +69,9 @@ top_global_place := PLACE_DENSITY=0.55 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 CL
 top_detail_place := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SPARE_ANCHOR=u_merge.* SPARE_GROUPS=4 SPARE_CELLS="$(SPARE_CELLS)" \
   SPARE_EAST_OF_PARTITIONS=1
 top_global_route := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 LAYER_ADJUSTMENT=0.25
+top_congestion := SIGNAL_LAYERS=M2-M7 TILE_SIZE=4.32
 
-.PHONY: place-bank abstract-bank place-top groute-top check-floorplan check-floorplan-top check-floorplan-fail images FORCE
+.PHONY: place-bank abstract-bank place-top groute-top congestion-top check-floorplan check-floorplan-top check-floorplan-fail images FORCE
 FORCE:
 
 place-bank: $(PNR)/sbs_bank/9_place.odb
@@ -145,6 +146,20 @@ images: runs/sbs_bank_place.png runs/sbs_place.png
 
 runs/%_place.png: $(PNR)/%/9_place.odb scripts/layout_image.py
 	klayout -zz -r scripts/layout_image.py -rd map=$(PNR)/$*/reports/place_map.txt -rd image=$@ -rd title=$*
+
+# Congestion map of the first top route, rebuilt when the checksum of the
+# routed database, the scripts or the settings changes
+congestion-top: runs/sbs_congestion.png
+
+$(PNR)/sbs/congestion.sum: $(PNR)/sbs/10_global_route.odb flow/congestion_map.tcl scripts/congestion_image.py FORCE
+	@{ sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; echo '$(top_congestion)'; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+runs/sbs_congestion.png: $(PNR)/sbs/congestion.sum
+	@echo "pnr: sbs congestion map"
+	@set -o pipefail; env INPUT_ODB=$(PNR)/sbs/10_global_route.odb MAP=$(PNR)/sbs/reports/congestion_map.txt $(top_congestion) \
+	  $(OPENROAD) flow/congestion_map.tcl 2>&1 | tee $(PNR)/sbs/logs/congestion_map.log
+	klayout -zz -r scripts/congestion_image.py -rd map=$(PNR)/sbs/reports/congestion_map.txt -rd image=$@
 
 # Abstract of the placed partition: its LEF and one timing view a corner
 $(BANK_ABSTRACT)/abstract.sum: $(PNR)/sbs_bank/9_place.odb flow/abstract.tcl $(PNR_COMMON) $(sbs_bank_inputs) FORCE

@@ -403,6 +403,129 @@ exceptions, constrained and sdc passed. It notes that ``rst_n`` and
 ``apb_rst_n`` are timed by ``set_max_delay`` alone. ``make
 check-floorplan-top`` passes.
 
+Congestion map
+--------------
+
+``make congestion-top`` draws the picture below from the database of the
+first global route. The die is cut into tiles of 4.32 um (102 by 51), and in
+each tile the length of the route guides on every layer from M2 to M7 is
+compared with the length of that layer's tracks. A tile is coloured by its
+fullest layer. The figures behind the picture are in
+``reports/congestion_map.txt`` next to the database, one tile a line with its
+box in database units, its use in percent and the layer.
+
+.. image:: sbs_congestion.png
+   :width: 600
+
+The fullest tiles are in the two edge regions, not in the strips. The
+script prints the worst one::
+
+   congestion: 279200 route guides on M2-M7
+   congestion: worst tile 92.0% on M3 at (408.2, 110.2) um
+
+.. list-table:: Fullest tile of each area (a tile belongs to the area of its centre)
+   :header-rows: 1
+
+   * - area
+     - fullest tile
+     - layer
+     - centre (um)
+     - tiles at 75% or more
+   * - east region
+     - 92.0%
+     - M3
+     - (408.2, 110.2)
+     - 42
+   * - west region
+     - 87.0%
+     - M3
+     - (19.4, 144.7)
+     - 30
+   * - north strip
+     - 77.2%
+     - M2
+     - (200.9, 205.2)
+     - 6
+   * - south strip
+     - 66.2%
+     - M4
+     - (399.6, 19.4)
+     - 0
+   * - channel between the rows
+     - 46.1%
+     - M4
+     - (399.6, 105.8)
+     - 0
+   * - channels between columns (channel 3)
+     - 40.0%
+     - M3
+     - (321.8, 118.8)
+     - 0
+
+In the east region the vertical demand peaks right east of banks 3 and 7,
+where the merge registers are held and the candidate buses arrive. Its tiles
+at 75% or more lie from 88.6 to 144.7 um high. In the west region they spread
+from 62.6 to 153.4 um high, between 10.8 and 41.0 um from the edge. The north
+strip is the fuller of the two strips, with 213 of its 410 tiles above 50%,
+mostly on M4 and M2. The south strip is fullest at its east end,
+and so is the channel between the rows. Among the channels between columns
+only channel 3, between banks 2 and 3 and banks 6 and 7, goes above 30%.
+
+A guide is counted as one track along its layer, so these figures estimate
+the demand. They leave out the 25% layer adjustment that the router applies,
+and the router itself reported no overflow. Over the partitions only M7 is
+free to the top, so those tiles show low use.
+
+Repeater stations
+-----------------
+
+No pipeline repeater station was added on any bank's write, read-slot or
+read-data path, or on the selection loop. Every bank therefore has the same
+depth, and the phases of the specification hold for all eight.
+
+In ``rtl/sbs.sv`` every bank port is wired to its own element of one register
+vector, or to one register shared by all eight banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank ports
+     - register at the other end
+     - module
+   * - ``write_valid``, ``write_slot``, ``write_data``
+     - ``write_valid[b]``, ``write_slot[b]``, ``write_data[b]``
+     - ``sbs_write_rotator``
+   * - ``read_valid``, ``read_slot``
+     - ``read_valid[b]``, ``read_slot[b]``
+     - ``sbs_read_rotator``
+   * - ``read_data``
+     - ``beat_data[b]``
+     - ``sbs_output_rotator``
+   * - ``candidate_valid``, ``candidate_slot``, ``candidate_timestamp``
+     - ``merge_valid[b]``, ``merge_slot[b]``, ``merge_timestamp[b]``
+     - ``sbs_merge``
+   * - ``candidate_link``
+     - ``candidate_link`` (shared)
+     - ``sbs_merge``
+   * - ``clear_valid``, ``clear_slot``
+     - ``winner_valid``, ``winner_slot`` (shared)
+     - ``sbs_merge``
+   * - ``header_*``
+     - ``dispatch_*`` (shared)
+     - ``sbs_dispatch``
+
+In the placed database (``9_place.odb``) every signal pin of the eight bank
+instances, apart from clock, reset, scan and ``bank_index``, was traced
+through buffers and inverters to the register at its other end. Each pin of
+each bank reaches the register in the table and no other flop. Only
+``candidate_valid`` passes a gate on the way, the AND2 of the synchronous
+reset of ``merge_valid``. The request leg runs from the schedulers to the
+merge inside the top. The top has 8,855 flops after synthesis and 8,855
+after placement, so placement added no register anywhere.
+
+The trace was a query in a scratch session and is not part of the flow, so a
+later placement must be checked again.
+
 Not run
 -------
 
