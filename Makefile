@@ -11,6 +11,7 @@ all: bench
 -include formal/model.mk
 -include flow/synth.mk
 -include flow/pnr.mk
+-include flow/route.mk
 
 # Continuous integration, as .ci/run calls it
 .PHONY: ci

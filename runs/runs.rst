@@ -101,6 +101,24 @@ is named in the last column.
      - -
      - 5,469.1 (60.6%)
      - ``sbs_place.rst``
+   * - sbs_bank
+     - route, sign-off at SS and FF, SRAMs on shared clock leaves, hold margin 5
+     - +13.2
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 2,763.7 (54.1%)
+     - ``sbs_bank_route.rst``
+   * - sbs_bank
+     - route, sign-off at SS and FF, SRAM clock buffers, hold margin 10
+     - +19.4
+     - 0
+     - -7.7
+     - 0
+     - 0
+     - 2,775.0 (54.3%)
+     - ``sbs_bank_route.rst``
 
 The placement entry checks, seen failing on purpose, are recorded in
 ``place_entry_checks.rst``.

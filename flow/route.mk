@@ -1,0 +1,81 @@
+# Clock tree, routing and hand-off views of the bank partition
+
+ROUTE_THREADS ?= 8
+ROUTE_CPUS ?= 4-11
+ROUTE_OPENROAD := taskset -c $(ROUTE_CPUS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+BANK_ROUTED_ABSTRACT := $(PNR)/sbs_bank/abstract_routed
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
+
+# Both corners in every session, SS for setup and FF for hold
+ROUTE_COMMON := flow/corners.tcl
+sbs_bank_route_env := SDC=$(BANK_SDC) LIBS_SLOW="$(LIBS_SS)" LIBS_FAST="$(LIBS_FF)" CLOCK_PORT=clk
+
+# Settings of sbs_bank, by stage
+bank_cts := SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 CLOCK_WIRE_LAYER=M5 \
+  CLOCK_ROOT_BUFFER=BUFx12_ASAP7_75t_L CLOCK_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
+  SRAM_CLOCK_BUFFER=BUFx8_ASAP7_75t_L SETUP_MARGIN=10 HOLD_MARGIN=10
+bank_route := SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=5 HOLD_MARGIN=10
+bank_detail_route := SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 END_ITERATION=30 FILL_CELLS="$(FILL_CELLS)"
+bank_finish := RCX_RULES=$(RCX_RULES) DEF=$(PNR)/sbs_bank/final.def NETLIST=$(PNR)/sbs_bank/final.v
+bank_routed_abstract := RCX_RULES=$(RCX_RULES) INPUT_ODB=$(PNR)/sbs_bank/final.odb ABSTRACT=$(BANK_ROUTED_ABSTRACT)
+
+.PHONY: cts-bank route-bank final-bank gds-bank abstract-routed-bank
+
+cts-bank: $(PNR)/sbs_bank/10_cts.odb
+route-bank: $(PNR)/sbs_bank/12_detail_route.odb
+final-bank: $(PNR)/sbs_bank/final.odb
+gds-bank: $(PNR)/sbs_bank/sbs_bank.gds
+abstract-routed-bank: $(BANK_ROUTED_ABSTRACT)/sbs_bank.lef
+
+# One stage: $(call route_stage,DESIGN,STAGE,PREVIOUS,SCRIPT,SETTINGS)
+# As in the placement stages, a stage reruns only when the checksum of its
+# script, constraints, settings or previous database changes.
+define route_stage
+$(PNR)/$(1)/$(2).sum: $(PNR)/$(1)/$(3).odb $(4) $(ROUTE_COMMON) $($(1)_inputs) FORCE
+	@mkdir -p $$(@D)/logs $$(@D)/reports
+	@{ sha256sum $(ROUTE_COMMON) $(4) $($(1)_inputs) $(PNR)/$(1)/$(3).odb | cut -d' ' -f1; echo '$(5) $($(1)_route_env)'; } > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(PNR)/$(1)/$(2).odb: $(PNR)/$(1)/$(2).sum
+	@echo "pnr: $(1) $(2)"
+	@set -o pipefail; start=$$$$(date +%s); \
+	env DESIGN=$(1) STAGE=$(2) INPUT_ODB=$(PNR)/$(1)/$(3).odb OUTPUT_ODB=$$@.tmp \
+	  REPORTS=$(PNR)/$(1)/reports SET_RC=$(SET_RC) $($(1)_route_env) $(5) \
+	  $(ROUTE_OPENROAD) $(4) 2>&1 | tee $(PNR)/$(1)/logs/$(2).log && \
+	echo "pnr: $(1) $(2) took $$$$(( $$$$(date +%s) - start )) s" | tee -a $(PNR)/$(1)/logs/$(2).log
+	@mv $$@.tmp $$@
+endef
+
+$(eval $(call route_stage,sbs_bank,10_cts,9_place,flow/cts.tcl,$(bank_cts)))
+$(eval $(call route_stage,sbs_bank,11_global_route,10_cts,flow/route.tcl,$(bank_route)))
+$(eval $(call route_stage,sbs_bank,12_detail_route,11_global_route,flow/detail_route.tcl,$(bank_detail_route)))
+$(eval $(call route_stage,sbs_bank,final,12_detail_route,flow/finish.tcl,$(bank_finish)))
+
+# Stream the layout with the kit's cells kept as instances
+# The technology file's LEF paths are made absolute, because KLayout takes a
+# relative path from the DEF's folder and then drops the vias with a warning.
+# The SRAM has no layout in the kit, so its cell may stay empty.
+$(PNR)/sbs_bank/sbs_bank.gds: $(PNR)/sbs_bank/final.odb
+	@echo "pnr: sbs_bank GDS"
+	@sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF),<lef-files>$(lef)</lef-files>)|' \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(PNR)/sbs_bank/klayout.lyt
+	@set -o pipefail; GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=sbs_bank \
+	  -rd in_def=$(PNR)/sbs_bank/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= \
+	  -rd out_file=$(@D)/sbs_bank.tmp.gds -rd tech_file=$(PNR)/sbs_bank/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PNR)/sbs_bank/logs/gds.log
+	@! grep -q "ERROR" $(PNR)/sbs_bank/logs/gds.log
+	@mv $(@D)/sbs_bank.tmp.gds $@
+
+# Routed abstract: the LEF and one timing view a corner, each corner in a
+# session of its own so that no view borrows another corner's delays
+$(BANK_ROUTED_ABSTRACT)/sbs_bank.lef: $(PNR)/sbs_bank/final.odb flow/routed_abstract.tcl flow/timing.tcl $(sbs_bank_inputs)
+	@mkdir -p $(@D)
+	@set -o pipefail; for corner in SS TT FF; do \
+	  echo "pnr: sbs_bank routed abstract at $$corner"; \
+	  libs=LIBS_$$corner; \
+	  env DESIGN=sbs_bank CORNER=$$corner SDC=$(BANK_SDC) LIBS="$${!libs}" SET_RC=$(SET_RC) $(bank_routed_abstract) \
+	    $(ROUTE_OPENROAD) flow/routed_abstract.tcl 2>&1 | tee $(@D)/abstract_$$corner.log || exit 1; \
+	done
+	@touch $@

@@ -1,0 +1,288 @@
+Clock tree and routing of sbs_bank
+==================================
+
+The bank partition was taken from its placed database to a routed database,
+a GDS and routed timing views, and the whole sign-off command was then run on
+the result. You build every step from ``9_place.odb`` with the targets of
+``flow/route.mk``, each stage on 8 threads pinned to CPUs 4 to 11:
+
+.. code-block:: sh
+
+   make cts-bank route-bank final-bank gds-bank abstract-routed-bank
+   signoff run signoff/sbs_bank.toml -j 8 --out build/signoff/sbs_bank-full
+
+Like the placement stages, each stage reruns only when the checksum of its
+script, constraints, settings or previous database changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - writes
+     - run time
+   * - clock tree and repair
+     - ``flow/cts.tcl``
+     - ``10_cts.odb``
+     - 55 s
+   * - global route and repair
+     - ``flow/route.tcl``
+     - ``11_global_route.odb``
+     - 54 s
+   * - fill and detailed route
+     - ``flow/detail_route.tcl``
+     - ``12_detail_route.odb``
+     - 1,174 s
+   * - final database
+     - ``flow/finish.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``
+     - 42 s
+   * - layout
+     - KLayout with the platform's ``def2stream.py``
+     - ``sbs_bank.gds``
+     - under 1 min
+   * - routed views
+     - ``flow/routed_abstract.tcl``, once per corner
+     - ``abstract_routed/``
+     - 70 s
+   * - sign-off
+     - ``signoff run``
+     - ``build/signoff/sbs_bank-full``
+     - 7 min
+
+Every stage session loads the SS corner for setup and the FF corner for hold
+(``flow/corners.tcl``). The SRAM has a typical view only, which is read into
+both corners and derated by 10% through the constraints.
+
+Clock tree
+----------
+
+The SRAM clock pins are detached before the tree is built, because the tree
+builder would otherwise give the two SRAMs a macro tree of their own. The
+tree has a BUFx12 root and BUFx4 to BUFx12 buffers, with clock wires
+estimated on M5. Sink clustering and level balancing are on, and the 32
+clock gates get subtrees of their own. After the tree is built, each SRAM is
+given a BUFx8 on the parent net of the ungated leaf nearest to its clock
+pins. The constraints are then read again with ``::clock_tree_built`` set, so
+the port budgets count from the mean arrival of the built tree.
+
+Figures from the routed views, with extracted parasitics, are given below.
+The earliest pins are flops behind the clock gates, and the latest pin at
+every corner is an SRAM clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion delay, earliest to latest pin
+     - skew
+   * - SS
+     - 138 to 208 ps
+     - 70 ps
+   * - TT
+     - 104 to 155 ps
+     - 51 ps
+   * - FF
+     - 84 to 125 ps
+     - 41 ps
+
+Clock slew at the SRAM leaves
+-----------------------------
+
+In the first routed run each SRAM was hung directly on its nearest ungated
+leaf net. Sign-off then failed the clock slew limit at TT::
+
+   fail slew/func/TT: 72.367 ps (at most 60), write_slot_q[6]$_DFF_P_/CLK; 18 of 2065 pins over
+
+Leaf ``clknet_leaf_46_clk_regs`` drove the write port registers next to the
+first SRAM and both of its clock pins. The two pins add 50 fF to a BUFx8 that
+was sized for nine flops, so the edge at all eleven pins was slow. The second
+SRAM shared a leaf in the same way. Each SRAM now has its own BUFx8 on the
+parent net, so no flop shares a net with an SRAM clock pin. This also cut the
+hold buffers that the tree stage needs (617 to 565 at the same margin),
+because the SRAM clock edge moved closer to the write registers.
+
+Timing repair
+-------------
+
+Setup is repaired at SS with a margin of 10 ps. Hold is repaired at both
+corners with the scan enables free, so that the shift paths are repaired as
+well. After global routing, both are repaired again and the changed nets are
+routed again incrementally. Before repair, hold is worst at SS on the port
+registers, because the input budgets count from the mean arrival and these
+registers sit late in the tree.
+
+The first run used a hold margin of 5 ps and left +0.4 ps of hold at FF after
+extraction. A partition that is timed flat at the top loses a few more ps, so
+the margin was raised to 10 ps. The figures below are for the run with
+10 ps, in ps, with setup at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS
+     - hold WNS SS
+     - hold WNS FF
+     - cells
+     - hold buffers
+   * - placement (ideal clocks)
+     - +51.2 / 0
+     - -8.0
+     - -
+     - 20,335
+     - 0
+   * - clock tree, before repair
+     - +12.8 / 0
+     - -40.7
+     - -30.7
+     - 20,665
+     - 0
+   * - clock tree, after repair
+     - +17.0 / 0
+     - +30.4
+     - +8.6
+     - 21,435
+     - 770
+   * - global route, before repair
+     - -15.7 / -30.3
+     - +30.1
+     - +3.4
+     - 21,435
+     - 770
+   * - global route, after repair
+     - +13.8 / 0
+     - +27.4
+     - +5.1
+     - 21,455
+     - 787
+   * - final, extracted
+     - +19.4 / 0
+     - +25.7
+     - -7.7
+     - 21,455
+     - 787
+
+From placement to the final database the partition grew by 1,120 cells
+(5.5%). Of these, 330 are clock buffers, 787 are hold buffers and the rest
+are repair buffers. The cell area grew from 2,652.6 to 2,775.0 um2. Fill
+cells (27,881) and taps are not counted.
+
+Routing
+-------
+
+Global routing on M2 to M6, with clocks on M4 to M6 and a layer adjustment
+of 0.25, had no overflow. M2 and M3 are the busiest layers at 46% and 47% of
+their tracks, and M6 carries almost nothing. ASAP7 has no antenna rules, so
+no antenna repair is run.
+
+Every row is filled before detailed routing, with fill and decap cells of all
+three threshold flavors, because a gap takes the implant of its neighbors.
+The router then sees the decap cells. Detailed routing converged in seven
+iterations to no violations (6,165, 844, 600, 11, 1, 1, 0). The first run
+converged in five (6,254, 927, 541, 17, 0).
+
+Layout
+------
+
+The layout is streamed from ``final.def`` with the platform's KLayout
+technology file, its LEF paths made absolute, and with the kit's cells kept
+as instances. The kit has no layout for the SRAM, so its cell is allowed to
+stay empty. The step stops on any error line of the stream script. Streamed
+once without that allowance, it stopped as intended::
+
+   [ERROR] LEF Cell 'fakeregfile_128x64' has no matching GDS/OAS cell. Cell will be empty.
+
+Routed timing views
+-------------------
+
+The first views were written straight after ``extract_parasitics``, and the
+SS session then reported +105.8 ps of setup where the flow reported +13.2 ps.
+Extraction alone leaves the timer without wires. The view session now writes
+the SPEF and reads it back before it writes the model, and the SS view then
+agrees with the final stage (+19.7 ps against +19.4 ps). Each view is written
+in a session of its own, from the constraints with ``::timing_view`` set, so
+the clock port has no driving cell.
+
+Sign-off
+--------
+
+Both runs of the sign-off command read ``final.odb`` and ``sbs_bank.gds``.
+Every check that is still listed in ``signoff/pending`` with "no routed
+database yet" now passes, and fails only because its pending row must be
+removed. The remaining items are listed in the tables below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run
+     - SRAM clock buffers, 10 ps hold margin
+   * - setup WNS at SS
+     - +13.2 ps
+     - +19.4 ps
+   * - hold WNS at FF
+     - +0.4 ps
+     - -7.7 ps
+   * - hold WNS at TT
+     - +6.7 ps
+     - +12.5 ps
+   * - mean clock arrival at SS, TT, FF
+     - 180, 133, 106 ps
+     - 179, 132, 106 ps
+   * - clock skew
+     - 46.5 ps
+     - 25.8 ps
+   * - skew of the port registers
+     - 33.3 ps
+     - 13.1 ps
+   * - clock slew at TT
+     - 72.4 ps (fails)
+     - 19.8 ps
+   * - placed cells
+     - 21,302
+     - 21,455
+   * - utilization
+     - 54.1%
+     - 54.3%
+   * - wire length
+     - 128,371 um
+     - 128,739 um
+   * - router violations
+     - 0
+     - 0
+   * - DRC markers beyond a stock block
+     - 0 (9,036 stock)
+     - 0 (9,083 stock)
+   * - static IR drop
+     - 0.67% (4.7 mV)
+     - 0.78% (5.4 mV)
+   * - power
+     - 22.1 mW
+     - 22.2 mW
+
+The second run fails one hold check, in both modes::
+
+   fail hold/func/FF: -0.007711 ns (at least 0), write_data_q[6]$_DFF_P_/QN to u_sram.bank_macro[0].u_macro/wdata_in[6]; 1 of 4322 endpoints miss
+
+The repair after global routing left +5.1 ps at FF, and the routed and
+extracted net lost another 12.8 ps at this SRAM pin. The SRAM needs 50 ps of
+hold at every corner, so its data pins carry the largest estimate error. The
+next change is to repair hold again on extracted parasitics after detailed
+routing, with the nets that change routed again incrementally, or to give the
+SRAM pins a larger hold margin than the flops in the flow alone. The first
+run passed hold with +0.4 ps, which is too thin for flat timing at the top.
+
+The record check is open as well, because no run was made with
+``--record``.
+
+Not run
+-------
+
+The scan shift simulation, the four-state simulation and flat timing with the
+top were not run on the routed netlist. The top has not yet been placed
+against the routed views, so the effect of the SRAM clock arrival on the
+top's hold is not known. No run was made with ``--record``, so
+``runs/signoff.csv`` has no row for the partition yet. The power and IR
+figures rest on the SRAM power of 2.5 mW from the specification and on a
+typical-only SRAM model, so they are estimates.
