@@ -18,24 +18,27 @@ bank_cts := SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 CLOCK_WIRE_LAYER=M5 \
   SRAM_CLOCK_BUFFER=BUFx8_ASAP7_75t_L SETUP_MARGIN=10 HOLD_MARGIN=10
 bank_route := SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=5 HOLD_MARGIN=10
 bank_detail_route := SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 END_ITERATION=30 FILL_CELLS="$(FILL_CELLS)"
+bank_eco := SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 HOLD_MARGIN=5 END_ITERATION=30 FILL_CELLS="$(FILL_CELLS)" \
+  SPEF=$(PNR)/sbs_bank/12_detail_route.spef
 bank_finish := RCX_RULES=$(RCX_RULES) DEF=$(PNR)/sbs_bank/final.def NETLIST=$(PNR)/sbs_bank/final.v
 bank_routed_abstract := RCX_RULES=$(RCX_RULES) INPUT_ODB=$(PNR)/sbs_bank/final.odb ABSTRACT=$(BANK_ROUTED_ABSTRACT)
 
-.PHONY: cts-bank route-bank final-bank gds-bank abstract-routed-bank
+.PHONY: cts-bank route-bank eco-bank final-bank gds-bank abstract-routed-bank
 
 cts-bank: $(PNR)/sbs_bank/10_cts.odb
 route-bank: $(PNR)/sbs_bank/12_detail_route.odb
+eco-bank: $(PNR)/sbs_bank/13_eco.odb
 final-bank: $(PNR)/sbs_bank/final.odb
 gds-bank: $(PNR)/sbs_bank/sbs_bank.gds
 abstract-routed-bank: $(BANK_ROUTED_ABSTRACT)/sbs_bank.lef
 
-# One stage: $(call route_stage,DESIGN,STAGE,PREVIOUS,SCRIPT,SETTINGS)
+# One stage: $(call route_stage,DESIGN,STAGE,PREVIOUS,SCRIPT,SETTINGS,OTHER_INPUTS)
 # As in the placement stages, a stage reruns only when the checksum of its
 # script, constraints, settings or previous database changes.
 define route_stage
-$(PNR)/$(1)/$(2).sum: $(PNR)/$(1)/$(3).odb $(4) $(ROUTE_COMMON) $($(1)_inputs) FORCE
+$(PNR)/$(1)/$(2).sum: $(PNR)/$(1)/$(3).odb $(4) $(ROUTE_COMMON) $($(1)_inputs) $(6) FORCE
 	@mkdir -p $$(@D)/logs $$(@D)/reports
-	@{ sha256sum $(ROUTE_COMMON) $(4) $($(1)_inputs) $(PNR)/$(1)/$(3).odb | cut -d' ' -f1; echo '$(5) $($(1)_route_env)'; } > $$@.new
+	@{ sha256sum $(ROUTE_COMMON) $(4) $($(1)_inputs) $(6) $(PNR)/$(1)/$(3).odb | cut -d' ' -f1; echo '$(5) $($(1)_route_env)'; } > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
 $(PNR)/$(1)/$(2).odb: $(PNR)/$(1)/$(2).sum
@@ -51,7 +54,22 @@ endef
 $(eval $(call route_stage,sbs_bank,10_cts,9_place,flow/cts.tcl,$(bank_cts)))
 $(eval $(call route_stage,sbs_bank,11_global_route,10_cts,flow/route.tcl,$(bank_route)))
 $(eval $(call route_stage,sbs_bank,12_detail_route,11_global_route,flow/detail_route.tcl,$(bank_detail_route)))
-$(eval $(call route_stage,sbs_bank,final,12_detail_route,flow/finish.tcl,$(bank_finish)))
+$(eval $(call route_stage,sbs_bank,13_eco,12_detail_route,flow/eco_hold.tcl,$(bank_eco),$(PNR)/sbs_bank/12_detail_route.spef))
+$(eval $(call route_stage,sbs_bank,final,13_eco,flow/finish.tcl,$(bank_finish),$(PNR)/sbs_bank/eco_drc.ok))
+
+# Extract the routed partition for the ECO
+$(PNR)/sbs_bank/12_detail_route.spef: $(PNR)/sbs_bank/12_detail_route.odb flow/eco_extract.tcl
+	@echo "pnr: sbs_bank extraction for the ECO"
+	@set -o pipefail; env INPUT_ODB=$< SPEF=$@.tmp RCX_RULES=$(RCX_RULES) \
+	  $(ROUTE_OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(PNR)/sbs_bank/logs/eco_extract.log
+	@mv $@.tmp $@
+
+# Stop before the final stage if the ECO route left a violation or no report
+$(PNR)/sbs_bank/eco_drc.ok: $(PNR)/sbs_bank/13_eco.odb
+	@test -f $(PNR)/sbs_bank/reports/eco_drc.rpt
+	@echo "pnr: sbs_bank ECO route violations $$(grep -c 'violation type' $(PNR)/sbs_bank/reports/eco_drc.rpt)"
+	@! grep -q "violation type" $(PNR)/sbs_bank/reports/eco_drc.rpt
+	@touch $@
 
 # Stream the layout with the kit's cells kept as instances
 # The technology file's LEF paths are made absolute, because KLayout takes a

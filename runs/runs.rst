@@ -119,6 +119,15 @@ is named in the last column.
      - 0
      - 2,775.0 (54.3%)
      - ``sbs_bank_route.rst``
+   * - sbs_bank
+     - hold ECO after detailed route, margin 5 at FF
+     - +19.3
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 2,775.2 (54.3%)
+     - ``sbs_bank_route.rst``
 
 The placement entry checks, seen failing on purpose, are recorded in
 ``place_entry_checks.rst``.

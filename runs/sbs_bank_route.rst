@@ -286,3 +286,122 @@ top's hold is not known. No run was made with ``--record``, so
 ``runs/signoff.csv`` has no row for the partition yet. The power and IR
 figures rest on the SRAM power of 2.5 mW from the specification and on a
 typical-only SRAM model, so they are estimates.
+
+Hold ECO after detailed routing
+-------------------------------
+
+The routed partition missed only one hold check, at FF into ``wdata_in[6]``
+of the first SRAM. Repair after global routing had left +5.1 ps there, and the
+extracted wire took another 12.8 ps. Rather than raise the hold margin of the
+whole flow, the miss is mended on the routed database by an ECO stage
+(``13_eco``) between detailed routing and the final stage. You build the chain
+in this order:
+
+.. code-block:: sh
+
+   make route-bank eco-bank final-bank gds-bank abstract-routed-bank
+   signoff run signoff/sbs_bank.toml -j 8 --out build/signoff/sbs_bank-full
+
+``flow/eco_extract.tcl`` writes ``12_detail_route.spef`` in a session of its
+own, because extraction drops the router's patches in a database that is
+written later. ``flow/eco_hold.tcl`` reads that SPEF into both corners and
+repairs hold with a margin of 5 ps and the scan enables free, as the earlier
+stages do. Every cell that the repair leaves unchanged is locked while the new
+cells are legalized. The wires of each net on a new cell are destroyed, the
+rows are filled again, and the nets are routed by incremental global routing
+and a detailed route. The final stage, the GDS and the routed views then
+follow from ``13_eco.odb`` by checksum. Make stops ahead of the final stage
+when the router's ECO report is missing or lists a violation. Given the report
+of the fifth iteration of the first detailed route, the same test stopped as
+intended::
+
+   pnr: sbs_bank ECO route violations 1
+
+The repair found two endpoints under the margin at FF, the failing pin and
+``wen_in`` of the second SRAM at +0.7 ps::
+
+   [INFO RSZ-0046] Found 2 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - net driven
+     - endpoint
+   * - ``hold2850`` (BUFx2_ASAP7_75t_R)
+     - ``net2850``, from ``write_data_q[6]`` to its inverter
+     - ``u_sram.bank_macro[0].u_macro/wdata_in[6]``
+   * - ``hold2851`` (BUFx2_ASAP7_75t_R)
+     - ``net2851``, from the inverter to the SRAM pin
+     - ``u_sram.bank_macro[0].u_macro/wdata_in[6]``
+   * - ``hold2852`` (BUFx2_ASAP7_75t_R)
+     - ``net2852``, ahead of ``hold2376``
+     - ``u_sram.bank_macro[1].u_macro/wen_in``
+
+Six nets were routed again (``_02800_``, ``net2850``,
+``u_sram.write_data[6]``, ``net2851``, ``_03152_`` and ``net2852``). The
+router still reads every guide, so each of its iterations covers the whole
+partition. It reported 162 violations after each of the first three
+iterations and none after the fourth, and the stage took 830 s. The wire
+length grew from 128,739 to 128,746 um.
+
+The table gives the flow's extracted figures before and after the ECO, in ps,
+and the whole sign-off runs on each database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the ECO
+     - after the ECO
+   * - setup WNS at SS
+     - +19.4
+     - +19.3
+   * - hold WNS at SS
+     - +25.7
+     - +25.2
+   * - hold WNS at FF
+     - -7.7
+     - +6.3
+   * - hold buffers
+     - 787
+     - 790
+   * - cell area
+     - 2,775.0 um2
+     - 2,775.2 um2
+   * - router violations
+     - 0
+     - 0
+   * - sign-off setup at SS
+     - +19.4
+     - +19.3
+   * - sign-off hold at FF, func and shift
+     - -7.7
+     - +4.1
+   * - sign-off hold at SS
+     - -
+     - +21.5
+   * - static IR drop, VDD and VSS
+     - 0.78%
+     - 0.76% and 0.78%
+
+After the ECO the worst hold endpoint in sign-off is ``bank_index_q[1]/D``
+from the ``bank_index[1]`` port, at +4.1 ps at FF in both modes, and
+``wdata_in[6]`` is at +8.5 ps in the flow. The sign-off run reports::
+
+   FAIL  slack        36 of 37 items passed, 64 s
+           fail pending/*: nothing fails under the pending row sbs_bank:slack: remove the row
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL sbs_bank (not signed off): 26 passed; failed: slack; open: record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Every timing item passes, so the row ``sbs_bank:slack`` in ``signoff/pending``
+must be removed. Until that is done and the run is repeated, no run is made
+with ``--record`` and ``runs/signoff.csv`` has no row for the partition.
+
+The scan shift simulation, the four-state simulation and flat timing with the
+top were not run on the new netlist. The ECO margin of 5 ps leaves several
+flop inputs between +6 and +9 ps at FF, which the 4 to 6 ps lost in flat
+timing at the top could bring close to zero. The figures of the port path
+from ``bank_index`` count the sign-off driver on a port that is tied off at
+the top.

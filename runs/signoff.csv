@@ -1,0 +1,13 @@
+name,figure,value
+sbs_bank,cell_area_um2,2775.24
+sbs_bank,core_area_um2,6198.72
+sbs_bank,die_area_um2,6508.51
+sbs_bank,excepted_endpoints,0
+sbs_bank,exceptions,2
+sbs_bank,hold_slack_ns,0.00414
+sbs_bank,period_ns,0.941
+sbs_bank,power_mw,22.1674
+sbs_bank,setup_slack_ns,0.019262
+sbs_bank,synth_cells,20602
+sbs_bank,timed_endpoints,8820
+sbs_bank,wire_length_um,128747
