@@ -597,6 +597,10 @@ include spare cells).
      - about 192,950
      -
 
+After the clock tree, hold repair, routing and the hold ECO the bank has
+21,458 cells: 330 clock buffers, 790 hold buffers and the rest repair
+buffers, 5.5% more than at placement.
+
 Timing-driven placement rebuffered the bank and left it 267 cells smaller,
 while the top grew by buffering its long nets. The clock trees and hold
 repair still to come add an estimated 8,000 to 10,000 cells (about a

@@ -14,16 +14,17 @@ eight oldest-first selection trees.
 
 The design is **not signed off**. Both levels are synthesized at full size
 and placed on the designed floorplan, and the top has had one global route.
-The bank partition is routed, streamed to GDS and has had a whole sign-off
-run, which fails on one hold path. The top's clock tree, routing and GDS
-come next.
+The bank partition is routed, streamed to GDS and passes its own whole
+sign-off run (SIGNOFF PASS at commit f329b1e, after a scripted hold ECO).
+The top's clock tree, routing, GDS and sign-off come next, and only a
+SIGNOFF PASS at both levels signs the design off.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 941 ps | bank routed, extracted: +19.4 ps setup; top placed, ideal clocks: +3.7 ps (-200 ps after global route, before repair) | `signoff run` on the bank, `runs/sbs_bank_route.rst`, commit 1f27ee1; `runs/sbs_place.rst`, commit 9d9701c |
-| hold at SS and FF | met | bank: -7.7 ps at FF on one SRAM data pin, met at SS; top not judged before its clock tree | `runs/sbs_bank_route.rst` |
+| core clock at SS (0.63 V, 100 C) | 941 ps | bank routed, extracted: +19.3 ps setup; top placed, ideal clocks: +3.7 ps (-200 ps after global route, before repair) | `signoff run` on the bank, commit f329b1e; `runs/sbs_place.rst`, commit 9d9701c |
+| hold at SS and FF | met | bank +4.1 ps at FF, +21.5 ps at SS; top not judged before its clock tree | `signoff run` on the bank, commit f329b1e |
 | throughput | 1000 cells per 1000 cycles | 1000 | bench run `workload`, commit 08174e8 |
 | idle-link latency | at most 28 cycles | 24 (10 at best) | bench run `latency`, commit 08174e8 |
 | drops behind an obeying upstream | none | none, peak occupancy 244 of 256 | bench run `hotspot`, commit 08174e8 |
@@ -34,8 +35,8 @@ come next.
 | placed cells | about 203,000 | about 192,950 before clock trees and hold repair | `doc/spec.rst`, Size |
 | SRAM macros | 16 | 16 | `runs/sbs_bank_place.rst` |
 | first global route of the top | no overflow | no overflow, strips at most 40.4% used | `runs/sbs_place.rst` |
-| static IR drop | 1.0% partition, 2.0% top | bank 0.78% (an estimate: 2.5 mW per SRAM, typical-only SRAM model); top not run | `signoff run` on the bank, commit 1f27ee1 |
-| DRC and LVS | clean | bank clean (no marker beyond a stock block's); top not run | `signoff run` on the bank, commit 1f27ee1 |
+| static IR drop | 1.0% partition, 2.0% top | bank 0.78% (an estimate: 2.5 mW per SRAM, typical-only SRAM model); top not run | `signoff run` on the bank, commit f329b1e |
+| DRC and LVS | clean | bank clean (no marker beyond a stock block's); top not run | `signoff run` on the bank, commit f329b1e |
 
 ## Using the repository
 
@@ -68,8 +69,8 @@ stand in `signoff/pending` with their figures.
 - The top misses setup by 200 ps after global route, on long wires that
   placement repair drove with small buffers. Timing repair after global
   route is the next step.
-- The bank misses hold by 7.7 ps at FF on one path into an SRAM data pin,
-  and has no recorded sign-off figures yet.
+- The bank's hold margin at FF is 4.1 ps, less than the 4 to 6 ps that
+  flat timing with the top can cost, so flat timing may reopen it.
 - The top's clock tree, hold repair, detailed routing, GDS, LVS, DRC, IR
   drop and whole sign-off run have not been run, nor flat timing across
   both levels, the scan shift simulation or the four-state simulation.
