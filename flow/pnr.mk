@@ -89,8 +89,7 @@ groute-top: $(PNR)/sbs/10_global_route.odb
 define pnr_stage
 $(PNR)/$(1)/$(2).sum: $(if $(3),$(PNR)/$(1)/$(3).odb) $(4) $(5) $($(1)_inputs) FORCE
 	@mkdir -p $$(@D)/logs $$(@D)/reports
-	@{ sha256sum $(PNR_COMMON) $(4) $(5) $($(1)_inputs) $(if $(3),$(PNR)/$(1)/$(3).odb) | cut -d' ' -f1; echo '$(6) $($(1)_env)'; } > $$@.new
-	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+	@{ sha256sum $(PNR_COMMON) $(4) $(5) $($(1)_inputs) $(if $(3),$(PNR)/$(1)/$(3).odb) | cut -d' ' -f1; echo '$(6) $($(1)_env)'; } | scripts/update_sum.sh $$@
 
 $(PNR)/$(1)/$(2).odb: $(PNR)/$(1)/$(2).sum
 	@echo "pnr: $(1) $(2)"
@@ -156,8 +155,7 @@ runs/%_place.png: $(PNR)/%/9_place.odb scripts/layout_image.py
 congestion-top: runs/sbs_congestion.png
 
 $(PNR)/sbs/congestion.sum: $(PNR)/sbs/10_global_route.odb flow/congestion_map.tcl scripts/congestion_image.py FORCE
-	@{ sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; echo '$(top_congestion)'; } > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@{ sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; echo '$(top_congestion)'; } | scripts/update_sum.sh $@
 
 runs/sbs_congestion.png: $(PNR)/sbs/congestion.sum
 	@echo "pnr: sbs congestion map"
@@ -168,8 +166,7 @@ runs/sbs_congestion.png: $(PNR)/sbs/congestion.sum
 # Abstract of the placed partition: its LEF and one timing view a corner
 $(BANK_ABSTRACT)/abstract.sum: $(PNR)/sbs_bank/9_place.odb flow/abstract.tcl $(PNR_COMMON) $(sbs_bank_inputs) FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; echo '$(bank_abstract) $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)'; } > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@{ sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; echo '$(bank_abstract) $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)'; } | scripts/update_sum.sh $@
 
 $(BANK_ABSTRACT)/sbs_bank.lef: $(BANK_ABSTRACT)/abstract.sum
 	@set -o pipefail; for corner in SS TT FF; do \

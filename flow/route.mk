@@ -3,6 +3,12 @@
 ROUTE_THREADS ?= 8
 ROUTE_CPUS ?= 4-11
 ROUTE_OPENROAD := taskset -c $(ROUTE_CPUS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+
+# The top's detailed route and ECO run on 14 threads, which made the first
+# pass's route in 81 minutes; its other stages run on ROUTE_THREADS.
+TOP_ROUTE_THREADS ?= 14
+TOP_ROUTE_CPUS ?= 0-13
+TOP_ROUTE_OPENROAD := taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
@@ -37,15 +43,14 @@ abstract-routed-bank: $(BANK_ROUTED_ABSTRACT)/sbs_bank.lef
 define route_stage
 $(PNR)/$(1)/$(2).sum: $(PNR)/$(1)/$(3).odb $(4) $(ROUTE_COMMON) $($(1)_inputs) $(6) FORCE
 	@mkdir -p $$(@D)/logs $$(@D)/reports
-	@{ sha256sum $(ROUTE_COMMON) $(4) $($(1)_inputs) $(6) $(PNR)/$(1)/$(3).odb | cut -d' ' -f1; echo '$(5) $($(1)_route_env)'; } > $$@.new
-	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+	@{ sha256sum $(ROUTE_COMMON) $(4) $($(1)_inputs) $(6) $(PNR)/$(1)/$(3).odb | cut -d' ' -f1; echo '$(5) $($(1)_route_env)'; } | scripts/update_sum.sh $$@
 
 $(PNR)/$(1)/$(2).odb: $(PNR)/$(1)/$(2).sum
 	@echo "pnr: $(1) $(2)"
 	@set -o pipefail; start=$$$$(date +%s); \
 	env DESIGN=$(1) STAGE=$(2) INPUT_ODB=$(PNR)/$(1)/$(3).odb OUTPUT_ODB=$$@.tmp \
 	  REPORTS=$(PNR)/$(1)/reports SET_RC=$(SET_RC) $($(1)_route_env) $(5) \
-	  $(ROUTE_OPENROAD) $(4) 2>&1 | tee $(PNR)/$(1)/logs/$(2).log && \
+	  $(or $($(1)_$(2)_openroad),$(ROUTE_OPENROAD)) $(4) 2>&1 | tee $(PNR)/$(1)/logs/$(2).log && \
 	echo "pnr: $(1) $(2) took $$$$(( $$$$(date +%s) - start )) s" | tee -a $(PNR)/$(1)/logs/$(2).log
 	@mv $$@.tmp $$@
 endef
@@ -130,6 +135,9 @@ route-top: $(PNR)/sbs/12_detail_route.odb
 eco-top: $(PNR)/sbs/13_eco.odb
 final-top: $(PNR)/sbs/final.odb
 gds-top: $(PNR)/sbs/sbs.gds
+
+sbs_12_detail_route_openroad := $(TOP_ROUTE_OPENROAD)
+sbs_13_eco_openroad := $(TOP_ROUTE_OPENROAD)
 
 $(eval $(call route_stage,sbs,10_cts,9_place,flow/cts_top.tcl,$(top_cts),$(TOP_FAST_VIEW) flow/clock_balance.tcl))
 $(eval $(call route_stage,sbs,11_global_route,10_cts,flow/route_top.tcl,$(top_route),$(TOP_FAST_VIEW)))

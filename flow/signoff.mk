@@ -35,84 +35,93 @@ signoff-bank: $(SYNTH_DIR)/sbs_bank/synth.v $(PNR)/sbs_bank/final.odb $(PNR)/sbs
 signoff-top: $(SYNTH_DIR)/sbs/synth.v $(PNR)/sbs/final.odb $(PNR)/sbs/sbs.gds $(BANK_ROUTED_ABSTRACT)/sbs_bank.lef $(PNR)/sbs_bank/sbs_bank.gds
 	$(call signoff_level,sbs)
 
-# List the steps in order, as name:targets:steps it needs
-# The top is built in a make of its own after the bank's routed views,
-# because its stages read the Liberty views as plain files that have no rule.
+# List the steps in order, as name:targets:needs:after
+# A step runs once every step under needs and after has ended, and only if
+# each of its needs passed; a dash stands for an empty list. The top is built
+# in a make of its own after the bank's routed views, because its stages read
+# the Liberty views as plain files that have no rule. The two syntheses run
+# one after the other, since both unpack the same Liberty files. The bank's
+# sign-off runs beside the top's layout on CPUs 12-14, which the top's
+# placement, clock tree and global route leave free, so that no two sign-off
+# runs ever share a machine. The checks after the top's layout run side by
+# side on CPUs of their own: signoff-top on SIGNOFF_CPUS, flat timing on
+# FLAT_CPUS, the targets on TARGETS_CPUS and the netlist simulations, one
+# after another, on NETLIST_SIM_CPUS.
 signoff_steps := \
-  synth-bank:synth-bank: \
-  synth-top:synth-top: \
-  layout-bank:gds-bank,abstract-routed-bank:synth-bank \
-  layout-top:gds-top:synth-top,layout-bank \
-  signoff-bank:signoff-bank:layout-bank \
-  signoff-top:signoff-top:layout-top \
-  targets:targets:layout-bank,layout-top \
-  flat-timing:flat-timing:layout-bank,layout-top \
-  scan-shift-bank:scan-shift-bank:layout-bank \
-  scan-shift-top:scan-shift-top:layout-top \
-  four-state-bank:four-state-bank:layout-bank \
-  four-state-top:four-state-top:layout-top
+  synth-bank:synth-bank:-:- \
+  synth-top:synth-top:-:synth-bank \
+  layout-bank:gds-bank,abstract-routed-bank:synth-bank:- \
+  layout-top:gds-top:synth-top,layout-bank:- \
+  signoff-bank:signoff-bank:layout-bank:- \
+  signoff-top:signoff-top:layout-top:signoff-bank \
+  targets:targets:layout-bank,layout-top:- \
+  flat-timing:flat-timing:layout-bank,layout-top:- \
+  scan-shift-bank:scan-shift-bank:layout-bank:layout-top \
+  scan-shift-top:scan-shift-top:layout-top:scan-shift-bank \
+  four-state-bank:four-state-bank:layout-bank:scan-shift-top \
+  four-state-top:four-state-top:layout-top:four-state-bank
+signoff_step_vars_signoff-bank := SIGNOFF_CPUS=12-14 SIGNOFF_JOBS=3
 signoff_all_steps := $(foreach step,$(signoff_steps),$(firstword $(subst :, ,$(step))))
 SIGNOFF_STEPS ?= $(signoff_all_steps)
+SIGNOFF_PARALLEL ?= 5
+SIGNOFF_STEP_DIR := $(SIGNOFF_DIR)/steps
+signoff_selected := $(filter $(SIGNOFF_STEPS),$(signoff_all_steps))
+signoff_field = $(filter-out -,$(subst $(comma), ,$(word $(2),$(subst :, ,$(1)))))
+
+# One rule a step: its verdict file waits for the verdicts of the selected
+# steps that it needs or follows. The steps left out of SIGNOFF_STEPS are
+# neither waited for nor needed.
+define signoff_step_rule
+$(SIGNOFF_STEP_DIR)/$(1).verdict: $(foreach step,$(filter $(SIGNOFF_STEPS),$(3) $(4)),$(SIGNOFF_STEP_DIR)/$(step).verdict)
+	@MAKE="$(MAKE)" scripts/signoff_step.sh $(SIGNOFF_DIR)/logs $(SIGNOFF_STEP_DIR) $(1) "$(filter $(SIGNOFF_STEPS),$(3))" $(2) $(signoff_step_vars_$(1))
+endef
+$(foreach step,$(signoff_steps),$(eval $(call signoff_step_rule,$(call signoff_field,$(step),1),$(call signoff_field,$(step),2),$(call signoff_field,$(step),3),$(call signoff_field,$(step),4))))
 
 # Run every step, then judge
-# A step still runs after another has failed, unless a step that it needs
-# did not pass, because it would judge an old database. Make runs this
-# recipe under -n too, since it calls make, so a dry run only lists the steps
-# and what each sub-make would do.
+# Make runs this recipe under -n too, since it calls make, so a dry run only
+# lists the steps and what each step's make would do.
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)/logs
 	@rm -f $(SIGNOFF_DIR)/summary.txt $(SIGNOFF_DIR)/logs/*.log
-	@steps_table=$(SIGNOFF_DIR)/logs/steps.txt; \
+	@rm -rf $(SIGNOFF_STEP_DIR)
+	@mkdir -p $(SIGNOFF_STEP_DIR)
+	@if [ -n "$(signoff_dry_run)" ]; then \
+	  for step in $(signoff_steps); do \
+	    IFS=: read -r name targets needs after <<< "$$step"; \
+	    case " $(signoff_selected) " in *" $$name "*) ;; *) continue ;; esac; \
+	    echo "signoff: step $$name, make $${targets//,/ }, needs $$needs, after $$after"; \
+	    $(MAKE) --no-print-directory $${targets//,/ } || echo "signoff: the dry run of $$name stops here"; \
+	  done; \
+	  exit 0; \
+	fi; \
 	started=$$(date -u '+%Y-%m-%d %H:%M UTC'); \
 	commit="$(git_commit)"; \
-	passed_steps=" "; failed=0; open=0; \
-	: > $$steps_table; \
-	for step in $(signoff_steps); do \
-	  IFS=: read -r name targets needs <<< "$$step"; \
-	  case " $(SIGNOFF_STEPS) " in *" $$name "*) ;; *) continue ;; esac; \
-	  targets=$${targets//,/ }; \
-	  if [ -n "$(signoff_dry_run)" ]; then \
-	    echo "signoff: step $$name, make $$targets"; \
-	    $(MAKE) --no-print-directory $$targets || echo "signoff: the dry run of $$name stops here"; \
-	    continue; \
-	  fi; \
-	  log=$(SIGNOFF_DIR)/logs/$$name.log; \
-	  start=$$SECONDS; \
-	  missing=""; \
-	  for need in $${needs//,/ }; do \
-	    case " $(SIGNOFF_STEPS) " in *" $$need "*) ;; *) continue ;; esac; \
-	    case "$$passed_steps" in *" $$need "*) ;; *) missing="$$missing $$need" ;; esac; \
-	  done; \
-	  if [ -n "$$missing" ]; then \
-	    verdict=SKIPPED; \
-	    echo "not run, because$$missing did not pass" > $$log; \
+	echo "signoff: steps $(signoff_selected), up to $(SIGNOFF_PARALLEL) at once"; \
+	$(MAKE) --no-print-directory -j$(SIGNOFF_PARALLEL) $(foreach step,$(signoff_selected),$(SIGNOFF_STEP_DIR)/$(step).verdict); \
+	failed=0; open=0; \
+	: > $(SIGNOFF_STEP_DIR)/table.txt; \
+	for name in $(signoff_selected); do \
+	  verdict=$$(cat $(SIGNOFF_STEP_DIR)/$$name.verdict 2>/dev/null); \
+	  if [ -z "$$verdict" ]; then \
+	    verdict=ERROR; \
+	    printf '%-16s %-8s %-7s  %s\n' $$name ERROR - "no verdict written" >> $(SIGNOFF_STEP_DIR)/table.txt; \
 	  else \
-	    echo "signoff: $$name started $$(date -u '+%H:%M'), log in $$log"; \
-	    if $(MAKE) --no-print-directory $$targets > $$log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-	    if [[ $$name == signoff-* ]]; then \
-	      word=$$(grep '^SIGNOFF ' $$log | tail -n 1 | cut -d' ' -f2); \
-	      case "$$verdict:$$word" in PASS:?*|FAIL:FAIL|FAIL:ERROR|FAIL:PARTIAL) verdict=$$word ;; esac; \
-	    fi; \
+	    cat $(SIGNOFF_STEP_DIR)/$$name.row >> $(SIGNOFF_STEP_DIR)/table.txt; \
 	  fi; \
-	  seconds=$$((SECONDS - start)); \
-	  printf '%-16s %-8s %d:%02d:%02d  %s\n' $$name $$verdict $$((seconds / 3600)) $$((seconds % 3600 / 60)) $$((seconds % 60)) $$log \
-	    | tee -a $$steps_table; \
 	  case $$verdict in \
-	    PASS) passed_steps="$$passed_steps$$name " ;; \
-	    OPEN) passed_steps="$$passed_steps$$name "; open=1 ;; \
-	    SKIPPED) failed=1; sed 's/^/    /' $$log ;; \
-	    *) failed=1; tail -n 20 $$log | sed 's/^/    /' ;; \
+	    PASS) ;; \
+	    OPEN) open=1 ;; \
+	    *) failed=1 ;; \
 	  esac; \
 	done; \
-	[ -z "$(signoff_dry_run)" ] || exit 0; \
 	if [ $$failed -eq 1 ]; then result="FAIL, a step failed or could not run"; \
 	elif [ $$open -eq 1 ]; then result="OPEN, not signed off, and the misses stand in signoff/pending"; \
-	elif [ "$(strip $(SIGNOFF_STEPS))" != "$(strip $(signoff_all_steps))" ]; then result="PARTIAL, only the steps above ran"; \
+	elif [ "$(signoff_selected)" != "$(strip $(signoff_all_steps))" ]; then result="PARTIAL, only the steps above ran"; \
 	else result="PASS"; fi; \
-	{ echo "make signoff at commit $${commit:-unknown}, started $$started"; \
+	{ echo "make signoff at commit $${commit:-unknown}, started $$started, finished $$(date -u '+%H:%M UTC')"; \
 	  echo; \
 	  printf '%-16s %-8s %-7s  %s\n' step verdict time log; \
-	  cat $$steps_table; \
+	  cat $(SIGNOFF_STEP_DIR)/table.txt; \
 	  echo; \
 	  echo "result: $$result"; } > $(SIGNOFF_DIR)/summary.txt; \
 	echo; \
