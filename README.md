@@ -71,7 +71,7 @@ first make create it.
 | `make flat-timing` | flat timing of the assembled design in `sta`, func and shift at SS and FF |
 | `make scan-shift-bank`, `make scan-shift-top`, `make four-state-bank`, `make four-state-top` | scan shift through every chain and the four-state reset check on the final netlists |
 | `make targets-fail`, `make flat-timing-fail`, `make netlist-sim-fail`, `make check-floorplan-fail` | each own check run on a bad input, passing only if the check fails |
-| `make signoff` | the whole sign-off, taking hours: both levels rebuilt to GDS, the sign-off command on the bank and then the top, and the target, flat timing, scan shift and four-state scripts, with the summary in `build/signoff/summary.txt`. Steps go on after a failure, and a failed step (not an OPEN verdict) fails the target at the end |
+| `make signoff` | the whole sign-off, taking hours: both levels rebuilt to GDS, the sign-off command on the bank (beside the top's layout) and then on the top, and the target, flat timing, scan shift and four-state scripts, with the summary in `build/signoff/summary.txt`. Up to `SIGNOFF_PARALLEL` (5) steps run at once, each on CPUs of its own; a step runs only when the steps it needs passed, the others go on after a failure, and a failed or skipped step (not an OPEN verdict) fails the target at the end |
 | `make signoff-bank`, `make signoff-top` | one level's sign-off run, with reports in `build/signoff/sbs_bank` or `build/signoff/sbs` |
 | `make handoff` | copies the GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff/` with `MANIFEST.txt`, and fails if a view is missing (`make handoff-fail` shows this) |
 
