@@ -32,6 +32,50 @@ foreach iterm $partition_clocks {
 }
 puts "cts: [llength $partition_clocks] partition clock pins detached"
 
+# Give every partition pin that a tie cell drives a tie cell of its own
+# Synthesis keeps one TIEHI and one TIELO for the whole top, and their nets
+# run to the bank_index pins of all eight partitions, which placement left at
+# up to 2.4 ns of slew against the 320 ps limit. Each copy starts on its pin
+# and is legalized with the tree; the spare cells keep their own ties.
+set tie_copies 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match TIE* [$master getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set output {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  if {$output eq "" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set port [[$output getMTerm] getName]
+  foreach iterm [[$output getNet] getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set name tie_[$inst getName]_$tie_copies
+    set copy [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$copy findITerm $port] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    set box [$iterm getBBox]
+    $copy setLocation [$box xMin] [$box yMin]
+    $copy setPlacementStatus PLACED
+    incr tie_copies
+  }
+  if {[llength [[$output getNet] getITerms]] == 1} {
+    set net [$output getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+puts "cts: $tie_copies partition pins given a tie cell of their own"
+
 # Build the trunk and tree from the north-edge pin
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
   -sink_clustering_enable -dont_use_dummy_load

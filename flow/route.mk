@@ -119,7 +119,7 @@ top_cts := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 CLOCK_WIRE_LAYER=M5 \
   PARTITION_CLOCK_BUFFER=BUFx8_ASAP7_75t_L PARTITION_INSERTION=175 BUFFER_DELAY=20 \
   PARTITION_NEIGHBOURS="u_write_rotator.*/CLK u_read_rotator.*/CLK u_output_rotator.*/CLK u_merge.*/CLK u_dispatch.*/CLK" \
   SETUP_MARGIN=10 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=50
-top_route := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=5 HOLD_MARGIN=10
+top_route := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=5 HOLD_MARGIN=10 SLEW_MARGIN=30
 # The first pass stops the router after its second iteration (iterations 0
 # and 1), since the 26,356 violations that the first left need many more.
 # What is left is judged by sign-off.

@@ -21,8 +21,24 @@ report_stage global_route_before_repair
 # incremental routing had not finished its first pass over 3,914 endpoints
 # after 15 minutes.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage global_route_first_repair
+
+# Repair the electrical limits once more after the setup repair
+# The setup repair may take buffers out (it removed 13 on the views of commit
+# 3cd7bb4), and left the clear and header nets into the south partitions,
+# which met the 320 ps limit before it, at up to 1.27 ns at their pins.
+# Both repairs keep SLEW_MARGIN percent below the limit, because the nets
+# that they buffer are routed again afterwards: without the margin, a
+# header net that the repair took to 320 ps reached 420 ps on its new
+# route.
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt

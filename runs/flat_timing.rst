@@ -268,8 +268,8 @@ the 500 ps period alone causes the second failure.
 What is not covered
 -------------------
 
-* The routed top has not been timed, so ``flat_timing`` stays in
-  ``signoff/pending``. None of the figures above counts.
+* ``flat_timing`` stays in ``signoff/pending`` while the routed top fails
+  it (see Routed run).
 * The development figures rest on placement estimates of the top-level
   wires.
 * Both corners read the same SPEF of each level, because the kit has one
@@ -336,9 +336,26 @@ figures are in ps.
 The hold misses are the top's own (-51.8 ps at FF in its final stage too),
 which the hold ECO has not yet repaired. The setup miss at SS runs from
 ``u_dispatch.dispatch_link[1]`` into ``u_bank_4/header_link_q[1]``, and the
-flat run puts 810 ps on the wire from the top buffer ``place13944`` to the
-bank's first hold buffer, where the top timed alone against the bank's
-Liberty view misses setup by only 5.9 ps. Either the top wire is open on
-this first-pass route, or the two SPEF parts are joined wrongly at the
-partition pin. That join has not been checked net by net, so this figure
-is not trusted yet.
+flat run puts 810 ps between the top buffer ``place13944`` and the output
+of the bank's first hold buffer, where the top timed alone against the
+bank's Liberty view misses setup by only 5.9 ps.
+
+The wire is real and the join is sound. In the top's SPEF the net
+(``net13944``) runs from ``place13944`` to ``header_link[1]`` of
+``u_bank_4`` to ``u_bank_7``: 83.9 fF and 13.9 kOhm in all, with single
+segments of up to 3.0 kOhm. An OpenSTA session on the top's final netlist
+and SPEF with the bank's SS view (``report_checks -to
+u_bank_4/header_link[1] -fields {slew cap}``) gives 558 ps on that wire and
+a slew of 1,680 ps at the partition pin, so the top alone sees the same
+wire. The two runs part inside the partition: the view's setup check at
+``header_link[1]`` is a single value (-36.8 ps rise), written for one input
+slew, while in the flat netlist the 1.7 ns edge slows the first hold buffer
+by about 250 ps. Nothing limited that slew, because ``write_timing_model``
+leaves out the 320 ps ``max_transition`` that the kit puts on every cell
+input, and the timer takes no library default for an input pin. With the
+limit added to the views (``flow/routed_abstract.tcl``, commit 3cd7bb4),
+the same session reports 183 partition pins over 320 ps, up to 1,703 ps
+on ``u_bank_7/bank_index[2]``; the sign-off's slew check, which reads the
+same views, did not list them either. From that commit on the top's
+electrical repair sees these pins; the routed top has not been timed flat
+on the new views yet.

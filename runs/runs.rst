@@ -183,6 +183,33 @@ is named in the last column.
      - -
      - 6,639.0
      - ``sbs_route.rst``
+   * - sbs
+     - placement against partition views with the kit's input slew limit
+     - +12.5
+     - 0
+     - -7.7
+     - -
+     - -
+     - 5,482.7 (60.6%)
+     - ``sbs_route.rst``
+   * - sbs
+     - clock tree on those views, a tie cell for each partition pin
+     - +11.7
+     - 0
+     - +8.7
+     - -
+     - -
+     - 6,651.9
+     - ``sbs_route.rst``
+   * - sbs
+     - global route, electrical repair again after setup repair, 30% slew margin
+     - -58.8
+     - -110
+     - -85.9
+     - 0
+     - -
+     - 6,872.9
+     - ``sbs_route.rst``
 
 The placement entry checks, seen failing on purpose, are recorded in
 ``place_entry_checks.rst``.

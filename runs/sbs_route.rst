@@ -204,3 +204,81 @@ On the routed wires the leaves spread from 314 to 428 ps at FF, and three
 balance rounds brought 95% of them within 13 ps, but one leaf overshot by
 150 ps (hold -182.0 ps at FF), and the repair that followed stopped on the
 parasitics that the rounds left behind (EST-0104). Hold is left to the ECO.
+
+Partition input slew, ties and the repeated electrical repair
+-------------------------------------------------------------
+
+The flat run's setup miss into ``u_bank_4`` (see the flat timing record)
+came from a 14 kOhm header net whose slew at the partition pins no check
+limited. From commit 3cd7bb4 each partition input in the routed views
+carries the kit's 320 ps ``max_transition``. Timed with the new SS view,
+the first-pass final top has 183 partition pins over the limit, up to
+1,703 ps on ``u_bank_7/bank_index[2]``.
+
+The top was then rebuilt from its floorplan on the new views, with
+placement to global route on 4 and 8 threads beside the make signoff
+run. Figures are at SS for setup and at FF for hold from the tree on, in
+ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage and change
+     - setup WNS
+     - hold WNS
+     - slew misses
+     - cells
+   * - placement
+     - +12.5
+     - -7.7 (SS)
+     - 27, 23 of them ``bank_index`` pins at up to 2.4 ns
+     - 30,415
+   * - clock tree
+     - +11.7
+     - +8.7
+     - 86
+     - 41,643
+   * - global route, one electrical repair
+     - -40.6
+     - -95.0
+     - 63, 36 of them partition pins
+     - 41,878
+   * - clock tree with a tie cell for each partition pin, then global
+       route with a second electrical repair after the setup repair
+     - -53.2
+     - -85.4
+     - 13, 5 of them partition pins at up to 420 ps
+     - 42,224
+   * - the same with both repairs 30% below the limit
+     - -58.8
+     - -85.9
+     - 3 (two clock buffer inputs at 357 ps, one data net at 395 ps)
+     - 42,750
+
+The header and clear nets met the limit at placement, but not the
+``bank_index`` inputs: synthesis keeps one TIEHI and one TIELO for the
+whole top (``hilomap -singleton``), and their two nets reach all eight
+partitions. The clock tree stage now gives each partition pin that a tie
+cell drives a copy of its own, placed on the pin and legalized with the
+tree (24 copies), and removes an original that has no load left.
+
+After the first global route the setup repair removed 13 buffers and left
+the clear and header nets into the south partitions at up to 1.27 ns,
+although none of them missed before it. ``flow/route_top.tcl`` repairs
+the electrical limits once more after the setup repair; that second
+repair buffered 15 nets, but a header net that it took to 320 ps reached
+420 ps once routed again. With a 30% slew margin (``SLEW_MARGIN``) in both
+repairs, the first buffered 597 nets with 965 buffers and the second 21
+nets, and three misses are left. The margin costs 526 cells and 5.6 ps of
+setup at this stage; the detailed route decides whether it pays.
+
+The hold ECO was tried once on the first-pass routed top, in a scratch
+folder on 7 threads. Hold repair took the FF hold WNS from -51.8 to -23.5
+ps (TNS -41.0 ns to -44.6 ps) with 1,807 new or resized cells, and stopped
+short of its 5 ps margin (RSZ-0064). The incremental global route that
+follows then stopped on congestion (GRT-0116) in the dense west region, so
+``flow/eco_hold_top.tcl`` now lets it end with overflow and leaves the
+rest to the detailed router. In the second try the router's first
+iteration re-routed the whole die and had reached 30% with 5,415
+violations after 15 minutes; it was stopped to make room for the make
+signoff run, so the ECO has not yet produced a database.
