@@ -359,3 +359,9 @@ on ``u_bank_7/bank_index[2]``; the sign-off's slew check, which reads the
 same views, did not list them either. From that commit on the top's
 electrical repair sees these pins; the routed top has not been timed flat
 on the new views yet.
+
+The clean rebuild of ``make signoff`` at commit b955b51, before that
+limit, timed the same way: setup -284.7 ps at SS (``dispatch_link[2]``
+into ``u_bank_4/header_link_q[2]``), -38.5 ps at FF, hold -54.0 ps at SS
+and -56.5 ps at FF, bank-to-top hold -10.0 ps at FF
+(``runs/make_signoff.rst``).

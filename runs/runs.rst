@@ -210,6 +210,15 @@ is named in the last column.
      - -
      - 6,872.9
      - ``sbs_route.rst``
+   * - sbs
+     - detailed route, two iterations, final views (make signoff at b955b51)
+     - -35.1
+     - -48
+     - -56.5
+     - -
+     - 6,824
+     - 6,639.7
+     - ``make_signoff.rst``
 
 The placement entry checks, seen failing on purpose, are recorded in
 ``place_entry_checks.rst``.

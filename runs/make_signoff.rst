@@ -1,0 +1,113 @@
+Whole sign-off from a clean checkout
+====================================
+
+``make signoff`` ran once from a fresh clone of commit b955b51 in a build
+folder of its own, with an empty home folder and the flow's default CPU
+sets and thread counts (the top's detailed route on 14 threads). It
+rebuilt both levels from synthesis to GDS, ran the sign-off command on
+the bank and on the top, and then the project's own scripts. It started at
+01:59 UTC and ended at 06:06 UTC, 4 hours and 7 minutes. Its summary
+(``build/signoff/summary.txt``)::
+
+   make signoff at commit b955b5125934, started 2026-12-21 01:59 UTC, finished 06:06 UTC
+
+   step             verdict  time     log
+   synth-bank       PASS     0:00:32  build/signoff/logs/synth-bank.log
+   synth-top        PASS     0:00:47  build/signoff/logs/synth-top.log
+   layout-bank      PASS     0:45:19  build/signoff/logs/layout-bank.log
+   layout-top       PASS     1:39:10  build/signoff/logs/layout-top.log
+   signoff-bank     PASS     0:14:32  build/signoff/logs/signoff-bank.log
+   signoff-top      OPEN     1:41:53  build/signoff/logs/signoff-top.log
+   targets          PASS     0:02:00  build/signoff/logs/targets.log
+   flat-timing      FAIL     0:14:26  build/signoff/logs/flat-timing.log
+   scan-shift-bank  PASS     0:00:10  build/signoff/logs/scan-shift-bank.log
+   scan-shift-top   PASS     0:03:36  build/signoff/logs/scan-shift-top.log
+   four-state-bank  PASS     0:00:06  build/signoff/logs/four-state-bank.log
+   four-state-top   PASS     0:01:25  build/signoff/logs/four-state-top.log
+
+   result: FAIL, a step failed or could not run
+
+The result is FAIL because flat timing fails on the first-pass top, a miss
+that ``signoff/pending`` lists (``flat_timing``); ``make signoff`` does not
+read that list for the project's own scripts. The top's sign-off run took
+1 hour 42 minutes, against 47 minutes alone, because a detailed route of
+the next top ran beside it from 05:11 UTC.
+
+Bank
+----
+
+``SIGNOFF PASS sbs_bank: 28 passed``, with the same figures as the run at
+commit 9f6042f, to the last digit::
+
+   figures: synth_cells=20602 die_area_um2=6508.5 core_area_um2=6198.7 cell_area_um2=2775.2
+   wire_length_um=1.2875e+05 power_mw=22.167 period_ns=0.941 setup_slack_ns=0.019262
+   hold_slack_ns=0.00414 timed_endpoints=8820 exceptions=2 excepted_endpoints=0
+
+Top
+---
+
+``SIGNOFF OPEN sbs (not signed off): 22 passed; open: gatesim, routing,
+drc, lvs, slack, clocks, electrical, record``. The placement and the clock
+tree repeated the earlier build exactly (placement WNS -1.6 ps; tree:
+40,861 cells, 4,514 hold buffers, setup +9.3 ps at SS, hold +6.4 ps at FF).
+The global route stage did not: setup -228.8 ps at SS against -127.0 ps
+in the earlier build, with 6,639.7 against 6,639.0 um2 of cells. The stage
+checksums do not record the thread count, so the earlier build's global
+route may have run on other threads; this is not settled. The detailed
+route left 26,605 violations after its first iteration (26,356 before)
+and 6,824 after its second (6,544 before).
+
+.. list-table:: Open checks of the top
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup -35.1 ps at SS (``u_dispatch.dispatch_link[2]`` into
+       ``u_bank_4/header_link[2]``, 4 endpoints); hold -54.0 ps at SS and
+       TT, -56.5 ps at FF (1,962 of 18,811 endpoints), ingress and scan
+       paths
+   * - clocks
+     - port-register skew 91.4 ps at SS against 47.1 ps (189 of 1,086
+       registers), 61.8 ps at TT, 47.4 ps at FF; clock slew 328.0 ps at TT
+       on 5 pins against 60 ps
+   * - electrical
+     - slew over 320 ps on 110 pins at SS, worst 617.8 ps at
+       ``u_write_rotator.write_data[439]``
+   * - routing
+     - 34 of 38 items, the router's 6,824 violations
+   * - drc
+     - 16 of 19 items on metal and via rules, most near the route table in
+       the north strip (236 of M4.S.2)
+   * - lvs
+     - 362 shorts of the unfinished route
+   * - gatesim
+     - the bank table's slot assertion (``sbs_bank_table.sv`` line 85) from
+       every random start, before the reset reaches the bank
+   * - record
+     - no row of the top in ``runs/signoff.csv``
+
+Lock, size, design, placement, structure, crossings, grid, equivalence,
+bench, RTL match, parasitics, corners, macros, power (210.9 mW),
+exceptions, constraints, SDC, coverage, IR drop, mutants, levels and goals
+passed.
+
+Own scripts
+-----------
+
+Targets, scan shift through every chain and the four-state checks passed
+on both levels (``runs/targets.rst`` is the targets run of this build).
+Flat timing failed, as on the earlier build:
+
+.. code-block:: text
+
+   figure              func_SS  func_FF   shift_SS  shift_FF
+   setup_wns           -284.7   -38.5     83.5      382.1
+   hold_wns            -54.0    -56.5     -54.0     -56.5
+   top_to_bank_setup   -284.7   -38.5     4635.7    4759.1
+   bank_to_top_hold    23.3     -10.0     23.3      -10.0
+
+The setup miss runs from ``u_dispatch.dispatch_link[2]`` into
+``u_bank_4/header_link_q[2]``, through the same kind of slow header net
+that the flat timing record explains. This build predates the slew limit
+on the partition's inputs (commit 3cd7bb4).

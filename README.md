@@ -13,32 +13,32 @@ eight oldest-first selection trees.
 ![Placed top level: eight partitions in two rows, link logic in the west and east regions](runs/sbs_place.png)
 
 The design is **not signed off**. Both levels are synthesized at full size
-and placed on the designed floorplan. The bank partition is routed,
-streamed to GDS and passes its own whole sign-off run (SIGNOFF PASS, last
-run at commit 9f6042f). The top has been taken through its clock tree,
-routing and GDS once, as a first pass that leaves router violations and
-hold misses, and its whole sign-off run lists every miss in
-`signoff/pending` (see Open items). Only a SIGNOFF PASS at both levels
-signs the design off.
+and placed on the designed floorplan. `make signoff` rebuilt both levels
+from a clean checkout to GDS at commit b955b51 and ran every check
+(`runs/make_signoff.rst`): the bank passes its whole sign-off run (SIGNOFF
+PASS), and the top, taken through its clock tree, routing and GDS as a
+first pass that leaves router violations and hold misses, ends SIGNOFF
+OPEN with every miss in `signoff/pending` (see Open items). Only a SIGNOFF
+PASS at both levels signs the design off.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 941 ps | bank routed, extracted: +19.3 ps setup; top first-pass route, extracted: -5.9 ps; flat: -256.0 ps (not yet explained) | `signoff run` on the bank, commit 9f6042f; `runs/sbs_route.rst` and `runs/flat_timing.rst`, commit 4eae84f |
-| hold at SS and FF | met | bank +4.1 ps at FF, +21.5 ps at SS; top first-pass route, before its hold ECO: -51.8 ps at FF | `signoff run` on the bank, commit 9f6042f; `runs/sbs_route.rst`, commit 4eae84f |
+| core clock at SS (0.63 V, 100 C) | 941 ps | bank routed, extracted: +19.3 ps setup; top first-pass route, extracted: -35.1 ps; flat: -284.7 ps on header nets that reach the partitions at over 1 ns (the partition views carry the input slew limit from commit 3cd7bb4) | `make signoff` at commit b955b51, `runs/make_signoff.rst`; `runs/flat_timing.rst` |
+| hold at SS and FF | met | bank +4.1 ps at FF, +21.5 ps at SS; top first-pass route, before its hold ECO: -56.5 ps at FF, -54.0 ps at SS | `make signoff` at commit b955b51 |
 | throughput | 1000 cells per 1000 cycles | 1000 | bench run `workload`, commit 08174e8 |
 | idle-link latency | at most 28 cycles | 24 (10 at best) | bench run `latency`, commit 08174e8 |
 | drops behind an obeying upstream | none | none, peak occupancy 244 of 256 | bench run `hotspot`, commit 08174e8 |
-| SLVT share | at most 35% of cells | bank 19.6%, top 2.7%, whole element 16.4% (routed) | `runs/targets.rst`, commit 4eae84f |
+| SLVT share | at most 35% of cells | bank 19.6%, top 2.8%, whole element 16.4% (routed) | `runs/targets.rst`, `make signoff` at commit b955b51 |
 | partition starting utilization | 52% | 51.8% at the floorplan, 53.8% routed | `runs/targets.rst`, commit 72fc68c |
 | channels between partitions | at most 12 um | 11.664 and 11.880 um | `runs/sbs_place.rst` |
 | outline | twice as wide as high | 440.64 x 220.32 um | `runs/sbs_place.rst` |
-| placed cells | about 203,000 | 212,832 routed (top 41,168, each bank 21,458) | `runs/targets.rst`, commit 4eae84f |
+| placed cells | about 203,000 | 212,822 routed (top 41,158, each bank 21,458) | `runs/targets.rst`, `make signoff` at commit b955b51 |
 | SRAM macros | 16 | 16 | `runs/sbs_bank_place.rst` |
 | first global route of the top | no overflow | no overflow, strips at most 40.4% used | `runs/sbs_place.rst` |
-| static IR drop | 1.0% partition, 2.0% top | bank 0.78%; top 1.95% (VDD) and 1.91% (VSS), fed over its M9 pins (estimates: 2.5 mW per SRAM, typical-only SRAM model) | `signoff run` on each level, commits 9f6042f and 4eae84f |
-| DRC and LVS | clean | bank clean (no marker beyond a stock block's); top not run | `signoff run` on the bank, commit 9f6042f |
+| static IR drop | 1.0% partition, 2.0% top | bank 0.78%; top under 2.0% on both rails, fed over its M9 pins (estimates: 2.5 mW per SRAM, typical-only SRAM model; 1.95% VDD and 1.91% VSS at commit 4eae84f) | `signoff run` on each level, `make signoff` at commit b955b51 |
+| DRC and LVS | clean | bank clean (no marker beyond a stock block's); top: 16 metal and via rules and 362 shorts of its unfinished first-pass route | `make signoff` at commit b955b51 |
 
 ## RTL freeze
 
@@ -83,19 +83,28 @@ stand in `signoff/pending` with their figures.
 
 ## Open items
 
-- The top's first pass leaves 6,544 router violations (the router stops
+- The top's first pass leaves 6,824 router violations (the router stops
   after two iterations) in the dense west region and north strip, so its
   routing, DRC and LVS checks fail, and its hold ECO (`make eco-top`) has
-  not run: hold misses by 51.8 ps at FF. Every miss of its whole sign-off
-  run stands in `signoff/pending` with its figure (`runs/sbs_route.rst`).
+  not produced a database: hold misses by 56.5 ps at FF. Every miss of its
+  whole sign-off run stands in `signoff/pending` with its figure
+  (`runs/make_signoff.rst`).
+- `make signoff` ends FAIL while flat timing fails, although
+  `signoff/pending` lists that miss: it reads the list only through the
+  sign-off command's own verdict.
+- The top's global route stage gave -228.8 ps of setup in the clean
+  rebuild against -127.0 ps in the earlier build from the same inputs;
+  the stage checksums do not record thread counts, so the cause is not
+  settled.
 - The top's clock tree costs 4,514 hold buffers at the clock tree stage,
   because its insertion is about 300 ps at FF and 540 ps at SS and the 5%
   derates act on most of it, and its port registers spread over 100 ps at
   SS against the 30 ps the plan asks for. A shorter tree is the next step.
-- Flat timing fails on the first-pass top (`runs/flat_timing.rst`): its
-  setup miss of 256.0 ps at SS on top-to-bank header nets is not yet
-  explained, and the join of the two SPEF parts at the partition pins has
-  not been checked net by net.
+- Flat timing fails on the first-pass top (`runs/flat_timing.rst`). Its
+  setup miss comes from header nets that reach the partition pins at over
+  1 ns, which no check limited until the partition views got the kit's
+  320 ps input limit (commit 3cd7bb4); the top has been rebuilt on those
+  views only to global route so far (`runs/sbs_route.rst`).
 - The bank's hold margin at FF is 4.1 ps, less than the 4 to 6 ps that
   flat timing with the top can cost, so flat timing may reopen it.
 - The top is fed over all its M9 supply pins in the sign-off's IR check,
