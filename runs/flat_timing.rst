@@ -365,3 +365,11 @@ limit, timed the same way: setup -284.7 ps at SS (``dispatch_link[2]``
 into ``u_bank_4/header_link_q[2]``), -38.5 ps at FF, hold -54.0 ps at SS
 and -56.5 ps at FF, bank-to-top hold -10.0 ps at FF
 (``runs/make_signoff.rst``).
+
+On the top rebuilt on the limited views (flow of commit d47d9f2, see the
+routing record) the same run gives setup -43.7 ps at SS (top to bank,
+``dispatch_link[0]`` into ``u_bank_4/header_link_q[0]``) and +110.3 ps at
+FF, hold -37.6 ps at SS and -50.5 ps at FF (-54.9 ps in shift mode), and
+bank-to-top hold -37.7 ps at FF. The top alone misses setup by 29.7 ps on
+another path (``u_dispatch.dispatch_eligible``); the cost of the partition
+pin on the new worst path was not measured.

@@ -219,6 +219,15 @@ is named in the last column.
      - 6,824
      - 6,639.7
      - ``make_signoff.rst``
+   * - sbs
+     - detailed route, two iterations, final views, on the global route above
+     - -29.7
+     - -39
+     - -45.3
+     - -
+     - 6,596
+     - 6,872.9
+     - ``sbs_route.rst``
 
 The placement entry checks, seen failing on purpose, are recorded in
 ``place_entry_checks.rst``.

@@ -282,3 +282,68 @@ rest to the detailed router. In the second try the router's first
 iteration re-routed the whole die and had reached 30% with 5,415
 violations after 15 minutes; it was stopped to make room for the make
 signoff run, so the ECO has not yet produced a database.
+
+Detailed route on the new views
+-------------------------------
+
+The global route of the last row above was taken through detailed route
+(two iterations, 1 hour 31 minutes on 14 threads, beside the sign-off run
+of ``make signoff``), final views and GDS with the flow of commit d47d9f2.
+A first try had been stopped in its second iteration by the memory guard
+of this scratch work, when it and the sign-off run needed memory at the
+same time.
+
+.. code-block:: text
+
+   Number of violations = 27143    (first iteration)
+   Number of violations = 6596     (second iteration)
+   final: cells 42750
+   final: hold_buffers 4643
+   final: setup_wns_ss_ps -29.7
+   final: hold_wns_ff_ps -45.3
+   final: hold_tns_ff_ps -4276.3
+
+``signoff run signoff/sbs.toml --only slack,electrical,clocks`` on these
+views (reports in ``build/signoff/sbs-head``) and ``make flat-timing``
+compare with the clean rebuild of commit b955b51 as follows (ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - b955b51, ``make signoff``
+     - rebuilt on the new views
+   * - setup, top alone, SS
+     - -35.1 (4 endpoints)
+     - -29.7 (3, ``u_dispatch.dispatch_eligible``)
+   * - hold, top alone, FF
+     - -56.5 (1,962 endpoints)
+     - -45.3 (569)
+   * - slew over 320 ps, SS
+     - 110 pins, worst 617.8
+     - 1 pin, 332.8
+   * - clock slew over 60 ps, TT
+     - 5 pins, worst 328.0
+     - 4 pins, worst 122
+   * - port-register skew, SS
+     - 91.4 (189 registers over)
+     - 94.3 (38 registers over)
+   * - flat setup, func SS
+     - -284.7, top to bank
+     - -43.7, top to bank
+   * - flat hold, func FF
+     - -56.5
+     - -50.5
+   * - flat bank-to-top hold, FF
+     - -10.0
+     - -37.7
+   * - router violations
+     - 6,824
+     - 6,596
+
+The flat run's worst path into a partition now misses by 43.7 ps rather
+than 284.7 ps. The top alone misses by 29.7 ps on another path, so what
+the partition pin itself costs on the new worst path was not measured. Both runs also fail the port-buffer item of the electrical
+check: 15 APB inputs (``apb_paddr[3]`` to ``apb_paddr[11]`` and others)
+reach logic without a buffer between. The bank-to-top hold miss at FF grew
+to 37.7 ps. Hold is still left to the ECO.

@@ -25,8 +25,8 @@ PASS at both levels signs the design off.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 941 ps | bank routed, extracted: +19.3 ps setup; top first-pass route, extracted: -35.1 ps; flat: -284.7 ps on header nets that reach the partitions at over 1 ns (the partition views carry the input slew limit from commit 3cd7bb4) | `make signoff` at commit b955b51, `runs/make_signoff.rst`; `runs/flat_timing.rst` |
-| hold at SS and FF | met | bank +4.1 ps at FF, +21.5 ps at SS; top first-pass route, before its hold ECO: -56.5 ps at FF, -54.0 ps at SS | `make signoff` at commit b955b51 |
+| core clock at SS (0.63 V, 100 C) | 941 ps | bank routed, extracted: +19.3 ps setup; top first-pass route, extracted: -35.1 ps; flat: -284.7 ps on header nets that reach the partitions at over 1 ns; top rebuilt on views with the input slew limit: -29.7 ps, flat -43.7 ps | `make signoff` at commit b955b51, `runs/make_signoff.rst`; flow of commit d47d9f2, `runs/sbs_route.rst` and `runs/flat_timing.rst` |
+| hold at SS and FF | met | bank +4.1 ps at FF, +21.5 ps at SS; top first-pass route, before its hold ECO: -56.5 ps at FF, -54.0 ps at SS; rebuilt top: -45.3 ps at FF | `make signoff` at commit b955b51; flow of commit d47d9f2, `runs/sbs_route.rst` |
 | throughput | 1000 cells per 1000 cycles | 1000 | bench run `workload`, commit 08174e8 |
 | idle-link latency | at most 28 cycles | 24 (10 at best) | bench run `latency`, commit 08174e8 |
 | drops behind an obeying upstream | none | none, peak occupancy 244 of 256 | bench run `hotspot`, commit 08174e8 |
@@ -103,8 +103,12 @@ stand in `signoff/pending` with their figures.
 - Flat timing fails on the first-pass top (`runs/flat_timing.rst`). Its
   setup miss comes from header nets that reach the partition pins at over
   1 ns, which no check limited until the partition views got the kit's
-  320 ps input limit (commit 3cd7bb4); the top has been rebuilt on those
-  views only to global route so far (`runs/sbs_route.rst`).
+  320 ps input limit (commit 3cd7bb4). The top rebuilt on those views
+  and routed (flow of commit d47d9f2, outside make signoff) misses flat
+  setup by 43.7 ps rather than 284.7 ps, and its slew misses fell from 110
+  pins to 1 (`runs/sbs_route.rst`); hold is still left to the ECO.
+- 15 APB inputs reach logic with no input buffer (the electrical check's
+  port-buffer item), in the clean rebuild and in the rebuilt top.
 - The bank's hold margin at FF is 4.1 ps, less than the 4 to 6 ps that
   flat timing with the top can cost, so flat timing may reopen it.
 - The top is fed over all its M9 supply pins in the sign-off's IR check,
