@@ -61,6 +61,16 @@ signoff_steps := \
   four-state-bank:four-state-bank:layout-bank:scan-shift-top \
   four-state-top:four-state-top:layout-top:four-state-bank
 signoff_step_vars_signoff-bank := SIGNOFF_CPUS=12-14 SIGNOFF_JOBS=3
+
+# The line by which each of the project's own checks reports a measured miss,
+# as against a crash or a missing input; a miss that signoff/pending lists
+# makes the step OPEN (scripts/signoff_step.sh)
+signoff_step_miss_targets := ^targets: .* FAIL,
+signoff_step_miss_flat-timing := ^flat: FAIL
+signoff_step_miss_scan-shift-bank := ^scan_shift: chain [0-9]+: .*: FAIL
+signoff_step_miss_scan-shift-top := ^scan_shift: chain [0-9]+: .*: FAIL
+signoff_step_miss_four-state-bank := ^FOUR STATE FAIL
+signoff_step_miss_four-state-top := ^FOUR STATE FAIL
 signoff_all_steps := $(foreach step,$(signoff_steps),$(firstword $(subst :, ,$(step))))
 SIGNOFF_STEPS ?= $(signoff_all_steps)
 SIGNOFF_PARALLEL ?= 5
@@ -73,7 +83,7 @@ signoff_field = $(filter-out -,$(subst $(comma), ,$(word $(2),$(subst :, ,$(1)))
 # neither waited for nor needed.
 define signoff_step_rule
 $(SIGNOFF_STEP_DIR)/$(1).verdict: $(foreach step,$(filter $(SIGNOFF_STEPS),$(3) $(4)),$(SIGNOFF_STEP_DIR)/$(step).verdict)
-	@MAKE="$(MAKE)" scripts/signoff_step.sh $(SIGNOFF_DIR)/logs $(SIGNOFF_STEP_DIR) $(1) "$(filter $(SIGNOFF_STEPS),$(3))" $(2) $(signoff_step_vars_$(1))
+	@MAKE="$(MAKE)" MISS='$(signoff_step_miss_$(1))' scripts/signoff_step.sh $(SIGNOFF_DIR)/logs $(SIGNOFF_STEP_DIR) $(1) "$(filter $(SIGNOFF_STEPS),$(3))" $(2) $(signoff_step_vars_$(1))
 endef
 $(foreach step,$(signoff_steps),$(eval $(call signoff_step_rule,$(call signoff_field,$(step),1),$(call signoff_field,$(step),2),$(call signoff_field,$(step),3),$(call signoff_field,$(step),4))))
 
@@ -196,3 +206,27 @@ handoff-fail:
 	grep -E "MISSING|FAIL" $(HANDOFF_TEST)/handoff.log; \
 	grep -q "MISSING sbs_bank_FF.lib" $(HANDOFF_TEST)/handoff.log || { echo "handoff-fail: the missing view is not named"; exit 1; }; \
 	echo "handoff-fail: the hand-off failed on the missing view, as it should"
+
+# Show that a step's verdict follows signoff/pending: a listed miss is OPEN,
+# a listed crash, a listed pass, an unlisted miss and a missing list fail
+SIGNOFF_STEP_TEST := $(BUILD)/signoff_step_test
+
+.PHONY: signoff-step-fail
+signoff-step-fail:
+	@rm -rf $(SIGNOFF_STEP_TEST)
+	@mkdir -p $(SIGNOFF_STEP_TEST)/logs $(SIGNOFF_STEP_TEST)/steps
+	@printf 'miss:\n\t@echo "flat: FAIL"; exit 1\ncrash:\n\t@echo "flat: cannot read the netlist"; exit 1\npass:\n\t@echo "flat: PASS"\n' \
+	  > $(SIGNOFF_STEP_TEST)/fake.mk
+	@printf 'flat_timing   a listed miss\n' > $(SIGNOFF_STEP_TEST)/listed
+	@printf '# Open items\n' > $(SIGNOFF_STEP_TEST)/empty
+	@failed=0; \
+	for case in miss:listed:OPEN crash:listed:FAIL pass:listed:FAIL miss:empty:FAIL pass:empty:PASS miss:absent:FAIL; do \
+	  IFS=: read -r target list expected <<< "$$case"; \
+	  PENDING=$(SIGNOFF_STEP_TEST)/$$list MISS='$(signoff_step_miss_flat-timing)' \
+	    scripts/signoff_step.sh $(SIGNOFF_STEP_TEST)/logs $(SIGNOFF_STEP_TEST)/steps flat-timing "" \
+	    -f $(SIGNOFF_STEP_TEST)/fake.mk $$target > /dev/null; \
+	  verdict=$$(cat $(SIGNOFF_STEP_TEST)/steps/flat-timing.verdict 2>/dev/null); \
+	  if [ "$$verdict" = "$$expected" ]; then mark=ok; else mark=WRONG; failed=1; fi; \
+	  echo "signoff-step-fail: $$target with the $$list list: $$verdict, expected $$expected, $$mark"; \
+	done; \
+	[ $$failed -eq 0 ] && echo "signoff-step-fail: every verdict as expected"

@@ -111,3 +111,23 @@ The setup miss runs from ``u_dispatch.dispatch_link[2]`` into
 ``u_bank_4/header_link_q[2]``, through the same kind of slow header net
 that the flat timing record explains. This build predates the slew limit
 on the partition's inputs (commit 3cd7bb4).
+
+Gate-level simulation of the top after the run
+----------------------------------------------
+
+The top's gatesim miss came from the bench, not the RTL. A random start
+leaves the registered resets at random values, so for a cycle or two a
+bank can leave reset while the top's requests are still random: the table's
+slot assertion and, from the all-ones start, the SRAM wrapper's read and
+write assertion fired before the real reset arrived. The top's bench now
+holds the design's assertions off (``$assertoff``) until the core reset has
+been low for 80 cycles, and turns them on (``$asserton``) before it
+releases the reset. The RTL is unchanged: a guard register in the RTL,
+tried first, changed the bank's synthesized netlist, and a guard that only
+simulation reads fails the design check's tool_switches item.
+
+``signoff run signoff/sbs.toml --only gatesim`` on the netlists of the top
+in ``build/`` (flow of commit d47d9f2) then passed all 22 runs on the
+synthesized netlist and on the final netlist, from three random starts and
+from all ones. The top's function checks (lock, design, bench, coverage,
+mutants) passed with the changed bench.

@@ -9,6 +9,13 @@
 # STEP_DIR/NAME.verdict and STEP_DIR/NAME.row and exits 0 even when the step
 # fails, so that make goes on with the steps that do not need it; make
 # signoff judges every verdict at the end, and a missing verdict fails it.
+#
+# The project's own checks answer to signoff/pending as the sign-off command
+# does: a step whose make fails with its own miss line in the log (MISS, a
+# grep pattern) and that has a row in signoff/pending, under its name with
+# underscores for dashes, is OPEN. A step that fails any other way, a crash
+# or a missing input, stays FAIL, and a step that passes while a row still
+# lists it fails, since the row is stale.
 set -uo pipefail
 [ $# -ge 5 ] || { echo "usage: signoff_step.sh LOG_DIR STEP_DIR NAME NEEDS MAKE_ARGUMENTS..." >&2; exit 2; }
 log_dir=$1 step_dir=$2 name=$3 needs=$4
@@ -35,6 +42,19 @@ else
     case "$verdict:$word" in
       PASS:?*|FAIL:FAIL|FAIL:ERROR|FAIL:PARTIAL) verdict=$word ;;
     esac
+  elif [ -n "${MISS:-}" ]; then
+    key=${name//-/_}
+    pending=${PENDING:-signoff/pending}
+    [ -f "$pending" ] || { echo "signoff: $pending is missing" >> "$log"; verdict=FAIL; }
+    if grep -qE "^$key[[:space:]]" "$pending" 2>/dev/null; then
+      if [ $verdict = PASS ]; then
+        echo "signoff: $name passed, but $pending still lists it" >> "$log"
+        verdict=FAIL
+      elif grep -qE "$MISS" "$log"; then
+        echo "signoff: $name missed, as the row $key of $pending lists" >> "$log"
+        verdict=OPEN
+      fi
+    fi
   fi
 fi
 

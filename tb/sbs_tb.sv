@@ -66,6 +66,13 @@ module sbs_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
   end
 
+  // Check the design's assertions only once the core reset has acted, since a
+  // random start leaves every register, the registered resets among them, at
+  // random values until then (start_up turns them on)
+  initial begin
+    $assertoff;
+  end
+
   // Generate both clocks
   logic clk = 1'b0;
   logic apb_clk = 1'b0;
@@ -1343,6 +1350,7 @@ module sbs_tb;
     repeat (3) @(negedge apb_clk);
     apb_rst_n = 1'b1;
     wait_cycles(80);
+    $asserton;
     rst_n = 1'b1;
     last_rise = cycle;
     while (!core_running) begin

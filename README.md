@@ -60,7 +60,7 @@ first make create it.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: functional sign-off checks with mutants at both levels, the bank flow through placement with its early and floorplan checks, and the top's synthesis with its early check |
+| `make ci` | the test command: functional sign-off checks with mutants at both levels, the bank flow through placement with its early and floorplan checks, the step-verdict check of make signoff, and the top's synthesis with its early check |
 | `make bench` | both testbenches, every run, with Verilator |
 | `make model` | the Murphi pipeline and flow-control models, about 6 minutes |
 | `make synth-bank`, `make synth-top` | synthesis of each level |
@@ -70,8 +70,8 @@ first make create it.
 | `make targets` | SLVT share, utilization, channels, outline and clock latency of both levels, written to `runs/targets.rst` |
 | `make flat-timing` | flat timing of the assembled design in `sta`, func and shift at SS and FF |
 | `make scan-shift-bank`, `make scan-shift-top`, `make four-state-bank`, `make four-state-top` | scan shift through every chain and the four-state reset check on the final netlists |
-| `make targets-fail`, `make flat-timing-fail`, `make netlist-sim-fail`, `make check-floorplan-fail` | each own check run on a bad input, passing only if the check fails |
-| `make signoff` | the whole sign-off, taking hours: both levels rebuilt to GDS, the sign-off command on the bank (beside the top's layout) and then on the top, and the target, flat timing, scan shift and four-state scripts, with the summary in `build/signoff/summary.txt`. Up to `SIGNOFF_PARALLEL` (5) steps run at once, each on CPUs of its own; a step runs only when the steps it needs passed, the others go on after a failure, and a failed or skipped step (not an OPEN verdict) fails the target at the end |
+| `make targets-fail`, `make flat-timing-fail`, `make netlist-sim-fail`, `make check-floorplan-fail`, `make signoff-step-fail` | each own check run on a bad input, passing only if the check fails (the last one: make signoff's step verdicts against listed and unlisted misses, a crash and a stale row) |
+| `make signoff` | the whole sign-off, taking hours: both levels rebuilt to GDS, the sign-off command on the bank (beside the top's layout) and then on the top, and the target, flat timing, scan shift and four-state scripts, with the summary in `build/signoff/summary.txt`. Up to `SIGNOFF_PARALLEL` (5) steps run at once, each on CPUs of its own; a step runs only when the steps it needs passed, the others go on after a failure, and a failed or skipped step (not an OPEN verdict) fails the target at the end. A miss of the project's own checks is OPEN when `signoff/pending` lists it under the step's name (`flat_timing` for flat-timing), and a step that passes while still listed fails |
 | `make signoff-bank`, `make signoff-top` | one level's sign-off run, with reports in `build/signoff/sbs_bank` or `build/signoff/sbs` |
 | `make handoff` | copies the GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff/` with `MANIFEST.txt`, and fails if a view is missing (`make handoff-fail` shows this) |
 
@@ -89,9 +89,6 @@ stand in `signoff/pending` with their figures.
   not produced a database: hold misses by 56.5 ps at FF. Every miss of its
   whole sign-off run stands in `signoff/pending` with its figure
   (`runs/make_signoff.rst`).
-- `make signoff` ends FAIL while flat timing fails, although
-  `signoff/pending` lists that miss: it reads the list only through the
-  sign-off command's own verdict.
 - The top's global route stage gave -228.8 ps of setup in the clean
   rebuild against -127.0 ps in the earlier build from the same inputs;
   the stage checksums do not record thread counts, so the cause is not
