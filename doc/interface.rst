@@ -10,7 +10,8 @@ Top-level ports
 
 Link i uses bits [64i+63:64i] of the data buses and [4i+3:4i] of the fill
 buses. Every input and output is sampled or driven by a register on the
-rising edge of its clock.
+rising edge of its clock. At the top, every input other than the two
+clocks passes one buffer at its pin before any logic.
 
 .. list-table::
    :header-rows: 1

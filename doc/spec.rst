@@ -529,8 +529,10 @@ its port registers at 165 to 184 ps at SS, about 175 ps on average.
 At the top the partition clock pins are detached in the same way. After
 the tree for the top's registers is built, every leaf net of the core
 clock is delayed by buffers to a common arrival, the 95th percentile of
-the leaves, because the builder balances gated branches against free ones
-only coarsely. Each partition pin is then driven through its own buffer
+the leaves' early arrival at FF, fixed before any delay is added, because
+the builder balances gated branches against free ones only coarsely. The
+delay that all the leaves under a branch need is built once, ahead of
+that branch, and the leaves take the rest. Each partition pin is then driven through its own buffer
 from the nearest tree net that is early enough, with delay buffers, so
 that it sees the mean arrival at the top's registers beside the
 partitions less the partition's 175 ps. The port registers of both edges

@@ -185,3 +185,101 @@ proc find_leaves {core_nets prefix} {
   }
   return $leaf_items
 }
+
+# Move the delay that whole branches share up the tree
+# Most leaves of the top need about the same delay to reach the common
+# arrival, and delaying each leaf on its own took over 5,000 buffers, most
+# in the crowded west region. Each net's need is the least need of the
+# registers and branches below it. Walking down from the root, every branch
+# gets the whole buffers of its need that its parent did not already give,
+# ahead of the cell that drives it, so that a delay shared by many leaves is
+# built once. The leaf balancing that follows settles the rest.
+proc branch_need {net target} {
+  global arrival_at branch_need_of
+  if {[dict exists $branch_need_of $net]} {
+    return [dict get $branch_need_of $net]
+  }
+  set need ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set below ""
+    if {[string match ICG* $master] || [string match BUF* $master]} {
+      set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+      if {$output ne "NULL"} {
+        set below [branch_need $output $target]
+      }
+    } elseif {[info exists arrival_at($iterm)]} {
+      set below [expr {$target - $arrival_at($iterm)}]
+    }
+    if {$below ne "" && ($need eq "" || $below < $need)} {
+      set need $below
+    }
+  }
+  dict set branch_need_of $net $need
+  return $need
+}
+
+proc share_delay {net given step} {
+  global branch_need_of shared_buffers
+  set need [branch_need $net 0]
+  if {$need eq ""} {
+    return
+  }
+  set children {}
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ([string match ICG* $master] || [string match BUF* $master])} {
+      set output [[[$iterm getInst] findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+      if {$output ne "NULL"} {
+        lappend children $output
+      }
+    }
+  }
+  set driver [$net getFirstOutput]
+  set count [expr {int(floor(($need - $given) / $step))}]
+  if {$driver ne "NULL" && $count > 0} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set input [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set source [$input getNet]
+      set output [add_buffer clkshare_${shared_buffers} $::env(DELAY_BUFFER) $source $x $y]
+      $input disconnect
+      $input connect $output
+      incr shared_buffers
+    }
+    set given [expr {$given + $count * $step}]
+  }
+  foreach child $children {
+    share_delay $child $given $step
+  }
+}
+
+# The common arrival is fixed here, before any delay is added. Measured again
+# in each round of the leaf balancing, it crept up by 34 ps over four rounds,
+# as leaves rounded up past it joined the top percentiles, and every other
+# leaf was delayed after it.
+proc common_arrival {} {
+  return $::common_arrival
+}
+
+proc share_branch_delays {clock_net target_proc} {
+  global branch_need_of shared_buffers
+  estimate_parasitics $::env(BALANCE_PARASITICS)
+  read_arrivals
+  set target [$target_proc]
+  set ::common_arrival $target
+  set branch_need_of [dict create]
+  set shared_buffers 0
+  # Needs are measured against the common arrival, so the walk passes it as
+  # the target once and reads the stored needs after
+  branch_need $clock_net $target
+  share_delay $clock_net 0.0 $::env(DELAY_STEP)
+  puts "cts: $shared_buffers delay buffers shared by branches, against a common arrival of [format %.1f $target] ps"
+  detailed_placement
+}

@@ -76,6 +76,46 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $tie_copies partition pins given a tie cell of their own"
 
+# Give every input port that meets logic a buffer of its own
+# Sign-off asks for a buffer or pad at each port that switches. The APB
+# inputs went straight to the address decode and the write data registers,
+# since nothing repairs their slow paths. The clock ports keep their roots.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getSigType] eq "CLOCK"
+      || [$net getSigType] eq "CLOCK" || [lsearch -exact $::env(CLOCK_PORTS) [$bterm getName]] >= 0} {
+    continue
+  }
+  set loads {}
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set logic 1
+      }
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set name port_buffer_$port_buffers
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(PORT_BUFFER)] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "cts: $port_buffers input ports given a buffer of their own"
+
 # Build the trunk and tree from the north-edge pin
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
   -sink_clustering_enable -dont_use_dummy_load
@@ -91,7 +131,8 @@ estimate_parasitics -placement
 set core_nets [core_clock_nets $clock_net]
 set leaf_items [find_leaves $core_nets leaf]
 puts "cts: [llength $leaf_items] leaves"
-balance $leaf_items leaf_target $::env(BALANCE_ROUNDS)
+share_branch_delays $clock_net leaf_target
+balance $leaf_items common_arrival $::env(BALANCE_ROUNDS)
 
 # Hang each partition on the nearest early net and balance it
 # Its target is the mean arrival at the registers that exchange data with the
@@ -260,9 +301,19 @@ if {[info exists ::env(TREE_ONLY)]} {
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # Repair hold at FF, with the scan enables free so that shift paths are repaired too
+# The repair may use the kit's hold cells (HOLD_CELLS), which the platform's
+# dont-use list bars with the fractional-drive cells. Each gives about twice
+# the delay of a BUFx2 in the same area or less, so fewer cells crowd the
+# port registers of the west and east regions.
 set enables [get_ports {scan_en test_mode}]
 unset_case_analysis $enables
+if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
+  unset_dont_use $::env(HOLD_CELLS)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
+  set_dont_use $::env(HOLD_CELLS)
+}
 set_case_analysis 0 $enables
 
 detailed_placement

@@ -4,9 +4,17 @@
 # The top's hold repair needs more buffers than the default 20% of its
 # instances (RSZ-0060 at the clock tree stage), so every repair_timing call
 # of the shared ECO script gets the top's own budget.
+# The repair may also use the kit's hold cells (HOLD_CELLS), as at the clock
+# tree stage.
 rename repair_timing repair_timing_default
 proc repair_timing {args} {
+  if {$::env(HOLD_CELLS) ne ""} {
+    unset_dont_use $::env(HOLD_CELLS)
+  }
   repair_timing_default {*}$args -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  if {$::env(HOLD_CELLS) ne ""} {
+    set_dont_use $::env(HOLD_CELLS)
+  }
 }
 
 # Let the incremental global route end with overflow

@@ -111,20 +111,25 @@ TOP_FAST_VIEW := $(TOP_BANK_VIEWS)/sbs_bank_FF.lib
 # PARTITION_INSERTION is the mean clock arrival at the partition's port
 # registers at SS in its routed views (165 to 184 ps). DELAY_STEP is the
 # first guess at one delay buffer, which each balance round measures.
+# HOLD_CELLS are the kit's hold cells, which the hold repairs may use beside
+# buffers; PORT_BUFFER is the buffer that each input port gets.
 top_cts := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 CLOCK_WIRE_LAYER=M5 \
   CLOCK_ROOT_BUFFER=BUFx12_ASAP7_75t_L CLOCK_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
   DELAY_BUFFER=BUFx4_ASAP7_75t_L DELAY_STEP=15 TARGET_PERCENTILE=95 BALANCE_ROUNDS=4 LEAF_ARRIVAL=arrival_min_rise \
   BALANCE_PARASITICS=-placement \
   CORE_CHAIN_INPUT=scan_in[2] CORE_CHAIN_OUTPUT=scan_out[2] SCAN_BAND=5.4 \
   PARTITION_CLOCK_BUFFER=BUFx8_ASAP7_75t_L PARTITION_INSERTION=175 BUFFER_DELAY=20 \
+  CLOCK_PORTS="clk apb_clk" PORT_BUFFER=BUFx2_ASAP7_75t_R HOLD_CELLS="HB*_ASAP7_75t_R" \
   PARTITION_NEIGHBOURS="u_write_rotator.*/CLK u_read_rotator.*/CLK u_output_rotator.*/CLK u_merge.*/CLK u_dispatch.*/CLK" \
   SETUP_MARGIN=10 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=50
-top_route := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=5 HOLD_MARGIN=10 SLEW_MARGIN=30
-# The first pass stops the router after its second iteration (iterations 0
-# and 1), since the 26,356 violations that the first left need many more.
-# What is left is judged by sign-off.
-top_detail_route := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 END_ITERATION=1 FILL_CELLS="$(FILL_CELLS)"
-top_eco := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 HOLD_MARGIN=5 HOLD_BUFFER_PERCENT=50 END_ITERATION=30 FILL_CELLS="$(FILL_CELLS)" \
+top_route := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=5 HOLD_MARGIN=10 SLEW_MARGIN=30 \
+  HOLD_CELLS="HB*_ASAP7_75t_R" HOLD_BUFFER_PERCENT=50
+# The router stops after its third iteration (iterations 0 to 2): on the
+# first pass, the second iteration alone took 52 minutes and left 6,596 of
+# 27,143 violations, most in the crowded west region and north strip. What
+# is left is judged by sign-off.
+top_detail_route := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 END_ITERATION=2 FILL_CELLS="$(FILL_CELLS)"
+top_eco := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 HOLD_MARGIN=5 HOLD_BUFFER_PERCENT=50 HOLD_CELLS="HB*_ASAP7_75t_R" END_ITERATION=30 FILL_CELLS="$(FILL_CELLS)" \
   SPEF=$(PNR)/sbs/12_detail_route.spef
 top_finish := RCX_RULES=$(RCX_RULES) DEF=$(PNR)/sbs/final.def NETLIST=$(PNR)/sbs/final.v
 

@@ -17,9 +17,6 @@ estimate_parasitics -global_routing
 report_stage global_route_before_repair
 
 # Repair setup and electrical limits, and route the changes again
-# Hold is left to the ECO on the routed top, because hold repair under
-# incremental routing had not finished its first pass over 3,914 endpoints
-# after 15 minutes.
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
@@ -42,6 +39,27 @@ repair_design -slew_margin $::env(SLEW_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_stage global_route_repaired
+
+# Repair hold on the global routes, and route the whole design again
+# The tree's wires, estimated on M5 at the tree stage, come out slower on
+# their global routes: hold at FF fell from +6 ps after the tree to -92 ps
+# here, on ingress and scan paths. The repair reads the global-route
+# parasitics (a new net is estimated from its placement), and the design is
+# then routed again in one pass, since hold repair under incremental routing
+# had not finished its first pass over 3,914 endpoints after 15 minutes.
+set enables [get_ports {scan_en test_mode}]
+unset_case_analysis $enables
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_dont_use $::env(HOLD_CELLS)
+set_case_analysis 0 $enables
+detailed_placement
+check_placement -verbose
+global_route -verbose -congestion_report_file $reports/route_congestion_hold.rpt
+write_guides $reports/route.guide
 
 estimate_parasitics -global_routing
 report_stage global_route

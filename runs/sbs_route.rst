@@ -347,3 +347,112 @@ the partition pin itself costs on the new worst path was not measured. Both runs
 check: 15 APB inputs (``apb_paddr[3]`` to ``apb_paddr[11]`` and others)
 reach logic without a buffer between. The bank-to-top hold miss at FF grew
 to 37.7 ps. Hold is still left to the ECO.
+
+Shared branch delays, hold cells and input port buffers
+-------------------------------------------------------
+
+Counted on the tree stage of the flow of commit d47d9f2, the leaf balancing
+had put 5,384 delay buffers (BUFx4, 549.5 um2) into the top, most of them in
+the west region and the north strip, where the router left its violations.
+Two causes were found in its log. Each leaf got its delay on its own,
+although most leaves needed about the same delay; and the common arrival,
+measured again in every round as the 95th percentile of the leaves, crept
+from 283.1 ps to 317.2 ps at FF over the four rounds, as leaves rounded up
+past it joined the top percentiles, so every other leaf was delayed after
+it. Besides, the hold repair after the tree used BUFx2 cells only (4,643 of
+them), since the platform's dont-use list bars the kit's hold cells (HB1 to
+HB4) with the fractional-drive cells, and 15 APB inputs met logic with no
+buffer between (the port-buffer item of the electrical check).
+
+The tree stage (``flow/cts_top.tcl``, ``flow/clock_balance.tcl``) now
+
+- gives every input port that meets logic a BUFx2 of its own, at its pin
+  (578 ports; the clock ports keep their roots);
+- fixes the common arrival once, before any delay is added, at the 95th
+  percentile of the leaves' early arrival at FF (283.1 ps);
+- first gives each branch of the tree the whole delay buffers that all the
+  leaves below it need (143 buffers), walking down from the root, and then
+  balances the leaves against the fixed arrival;
+- lets the hold repair use the kit's RVT hold cells (``HOLD_CELLS``), as do
+  the global route and ECO stages.
+
+From the same placed database, on 7 threads (``ROUTE_CPUS=0-6``), the tree
+stage compares as follows. The densest 20 um bin of the west region and the
+densest of the north strip are given as the share of their area that cells
+cover, before fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - delay buffers
+     - hold buffers
+     - cells
+     - west bin
+     - north bin
+   * - flow of d47d9f2
+     - about 5,400
+     - 4,643
+     - 41,669
+     - 0.72
+     - 0.67
+   * - hold cells and port buffers
+     - 5,384
+     - 1,989
+     - 39,593
+     - 0.72
+     - 0.67
+   * - port buffers only, hold by BUFx2
+     - not counted
+     - 4,055
+     - 41,659
+     - 0.72
+     - 0.67
+   * - kept: shared branch delays, fixed arrival, hold cells, port buffers
+     - 1,116
+     - 1,577
+     - 34,907
+     - 0.66
+     - 0.58
+
+On the kept tree the leaves' early arrivals at FF ended within 277.8 ps
+(10th percentile) and 288.8 ps (90th), median 284.6 ps, latest 353.1 ps,
+after four rounds that changed 918, 110, 20 and 1 buffers. Before hold
+repair, hold was -88.2 ps at FF (TNS -22.6 ns) against -72.2 ps (TNS
+-32.1 ns) on the earlier tree, and after it +6.1 ps at FF and +18.1 ps at
+SS, with setup +10.6 ps at SS.
+
+Global route on the kept tree
+-----------------------------
+
+The global route stage (``flow/route_top.tcl``, 7 threads) now also
+repairs hold on the global routes after the setup and electrical repairs,
+and then routes the whole design again in one pass, because under
+incremental routing the hold repair had not finished in 15 minutes. No
+layer overflowed.
+
+.. code-block:: text
+
+   before repair:             setup -302.3 ps SS, hold -118.6 ps FF (TNS -67.5 ns)
+   after setup and slew:      setup  -24.6 ps SS, hold  -76.8 ps FF (TNS -13.5 ns)
+   after hold (708 buffers):  setup  -43.6 ps SS, hold  -41.7 ps FF (TNS -26.3 ns)
+   cells 36,657, hold buffers 2,282
+
+The earlier flow ended its global route at -58.8 ps of setup and -85.9 ps
+of hold with 42,750 cells. The hold repair here is only partly kept: the
+fresh global route gives the tree's nets other routes, and the hold TNS
+doubled while the worst miss halved.
+
+The global routes also show why the tree estimate misses: under global
+route parasitics the leaves' early arrivals at FF spread from 298.3 ps
+(10th percentile) over 350.4 ps (median) to 426.4 ps, against 277.8 to
+288.8 ps on the tree stage's estimate (clock wires on M5). The latest 25
+leaves hang under ``clkbuf_5_9_0_clk_regs``, which sits in the channel
+between ``u_bank_0`` and ``u_bank_1`` and drives a 117 um net across
+``u_bank_0`` to the west region: 92 ps on the estimate, 191 ps on its
+global route, since the top can cross a partition only above M6. A leaf
+balancing repeated on the global routes (three rounds under incremental
+routing, 2,338 buffer changes) made the spread wider (337.4 to 373.4 ps,
+latest 440.5 ps) and hold worse (-145.9 ps), so it is not kept. A tree whose
+branches stay out of the partitions' area, as the plan's trunk does, is the
+next step.
