@@ -84,12 +84,14 @@ place-top: $(PNR)/sbs/9_place.odb
 groute-top: $(PNR)/sbs/10_global_route.odb
 
 # One stage: $(call pnr_stage,DESIGN,STAGE,PREVIOUS,SCRIPT,INPUTS,SETTINGS)
-# A stage reruns only when the checksum of its script, inputs, settings or
-# the previous stage's database changes, never on a date alone.
+# A stage reruns only when the checksum of its script, inputs, settings,
+# thread count or the previous stage's database changes, never on a date
+# alone. The thread count is in the checksum because a stage's result may
+# depend on it; the CPU set is not.
 define pnr_stage
 $(PNR)/$(1)/$(2).sum: $(if $(3),$(PNR)/$(1)/$(3).odb) $(4) $(5) $($(1)_inputs) FORCE
 	@mkdir -p $$(@D)/logs $$(@D)/reports
-	@{ sha256sum $(PNR_COMMON) $(4) $(5) $($(1)_inputs) $(if $(3),$(PNR)/$(1)/$(3).odb) | cut -d' ' -f1; echo '$(6) $($(1)_env)'; } | scripts/update_sum.sh $$@
+	@{ sha256sum $(PNR_COMMON) $(4) $(5) $($(1)_inputs) $(if $(3),$(PNR)/$(1)/$(3).odb) | cut -d' ' -f1; echo '$(6) $($(1)_env) threads=$(PNR_THREADS)'; } | scripts/update_sum.sh $$@
 
 $(PNR)/$(1)/$(2).odb: $(PNR)/$(1)/$(2).sum
 	@echo "pnr: $(1) $(2)"
@@ -166,7 +168,7 @@ runs/sbs_congestion.png: $(PNR)/sbs/congestion.sum
 # Abstract of the placed partition: its LEF and one timing view a corner
 $(BANK_ABSTRACT)/abstract.sum: $(PNR)/sbs_bank/9_place.odb flow/abstract.tcl $(PNR_COMMON) $(sbs_bank_inputs) FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; echo '$(bank_abstract) $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)'; } | scripts/update_sum.sh $@
+	@{ sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; echo '$(bank_abstract) $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) threads=$(PNR_THREADS)'; } | scripts/update_sum.sh $@
 
 $(BANK_ABSTRACT)/sbs_bank.lef: $(BANK_ABSTRACT)/abstract.sum
 	@set -o pipefail; for corner in SS TT FF; do \

@@ -39,11 +39,11 @@ abstract-routed-bank: $(BANK_ROUTED_ABSTRACT)/sbs_bank.lef
 
 # One stage: $(call route_stage,DESIGN,STAGE,PREVIOUS,SCRIPT,SETTINGS,OTHER_INPUTS)
 # As in the placement stages, a stage reruns only when the checksum of its
-# script, constraints, settings or previous database changes.
+# script, constraints, settings, thread count or previous database changes.
 define route_stage
 $(PNR)/$(1)/$(2).sum: $(PNR)/$(1)/$(3).odb $(4) $(ROUTE_COMMON) $($(1)_inputs) $(6) FORCE
 	@mkdir -p $$(@D)/logs $$(@D)/reports
-	@{ sha256sum $(ROUTE_COMMON) $(4) $($(1)_inputs) $(6) $(PNR)/$(1)/$(3).odb | cut -d' ' -f1; echo '$(5) $($(1)_route_env)'; } | scripts/update_sum.sh $$@
+	@{ sha256sum $(ROUTE_COMMON) $(4) $($(1)_inputs) $(6) $(PNR)/$(1)/$(3).odb | cut -d' ' -f1; echo '$(5) $($(1)_route_env) threads=$(or $($(1)_$(2)_threads),$(ROUTE_THREADS))'; } | scripts/update_sum.sh $$@
 
 $(PNR)/$(1)/$(2).odb: $(PNR)/$(1)/$(2).sum
 	@echo "pnr: $(1) $(2)"
@@ -143,6 +143,8 @@ gds-top: $(PNR)/sbs/sbs.gds
 
 sbs_12_detail_route_openroad := $(TOP_ROUTE_OPENROAD)
 sbs_13_eco_openroad := $(TOP_ROUTE_OPENROAD)
+sbs_12_detail_route_threads := $(TOP_ROUTE_THREADS)
+sbs_13_eco_threads := $(TOP_ROUTE_THREADS)
 
 $(eval $(call route_stage,sbs,10_cts,9_place,flow/cts_top.tcl,$(top_cts),$(TOP_FAST_VIEW) flow/clock_balance.tcl))
 $(eval $(call route_stage,sbs,11_global_route,10_cts,flow/route_top.tcl,$(top_route),$(TOP_FAST_VIEW)))
@@ -165,6 +167,10 @@ $(PNR)/sbs/sbs.gds: $(PNR)/sbs/final.odb $(PNR)/sbs_bank/sbs_bank.gds scripts/pl
 	@set -o pipefail; $(PYTHON_EXE) scripts/place_gds_blocks.py $(@D)/sbs.tmp.gds $(PNR)/sbs/final.def sbs_bank \
 	  2>&1 | tee -a $(PNR)/sbs/logs/gds.log
 	@mv $(@D)/sbs.tmp.gds $@
+
+# Routed layout picture of the top, from its GDS, for the records
+runs/sbs_route.png: $(PNR)/sbs/sbs.gds scripts/route_image.py
+	klayout -zz -r scripts/route_image.py -rd gds=$< -rd image=$@ -rd title=sbs
 
 $(BANK_ROUTED_ABSTRACT)/sbs_bank_%.lib: $(BANK_ROUTED_ABSTRACT)/sbs_bank.lef
 	@test -f $@

@@ -228,6 +228,24 @@ is named in the last column.
      - 6,596
      - 6,872.9
      - ``sbs_route.rst``
+   * - sbs
+     - clock tree, shared branch delays, fixed common arrival, hold cells, input port buffers
+     - +10.6
+     - 0
+     - +6.1
+     - -
+     - -
+     - 6,080.4
+     - ``sbs_route.rst``
+   * - sbs
+     - global route on that tree, hold repair and a second global route
+     - -43.6
+     - -709
+     - -41.7
+     - 0
+     - -
+     - 6,365.3
+     - ``sbs_route.rst``
 
 The placement entry checks, seen failing on purpose, are recorded in
 ``place_entry_checks.rst``.
