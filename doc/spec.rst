@@ -526,17 +526,26 @@ hung, each through its own buffer, on the parent of the nearest leaf, so
 the SRAMs sit at the depth of the flops. The bank's routed tree reaches
 its port registers at 165 to 184 ps at SS, about 175 ps on average.
 
-At the top the partition clock pins are detached in the same way. After
-the tree for the top's registers is built, every leaf net of the core
-clock is delayed by buffers to a common arrival, the 95th percentile of
-the leaves' early arrival at FF, fixed before any delay is added, because
-the builder balances gated branches against free ones only coarsely. The
-delay that all the leaves under a branch need is built once, ahead of
-that branch, and the leaves take the rest. Each partition pin is then driven through its own buffer
-from the nearest tree net that is early enough, with delay buffers, so
-that it sees the mean arrival at the top's registers beside the
-partitions less the partition's 175 ps. The port registers of both edges
-must stay within 30 ps of the mean arrival. Clock figures are in
+At the top the partition clock pins are detached in the same way. The top
+may cross a partition only upright on M7, so a trunk keeps the top's clock
+wires out of the partitions. The free area is cut into regions: the west
+and east regions in a north and a south half, the north and south strips
+and the channel between the rows in one piece a column, and each channel
+between the columns in a north and a south half. Each region's registers
+and clock gates hang on a tap buffer at their centre. The trunk runs from
+the pin to the taps by the shortest way along the centre lines of the
+strips, the channels and the west and east regions, with a buffer at each
+branch and at most 60 um apart, and the tree builder makes the tree below
+each tap and each clock gate. Every leaf net of the core clock is then
+delayed by buffers to a common arrival, the 95th percentile of the leaves'
+early arrival at FF, fixed before any delay is added, because the builder
+balances gated branches against free ones only coarsely. The delay that
+all the leaves under a branch need is built once, ahead of that branch,
+and the leaves take the rest. Each partition pin is then driven through
+its own buffer from the nearest trunk net that is early enough, with delay
+buffers, so that it sees the mean arrival at the top's registers beside
+the partitions less the partition's 175 ps. The port registers of both
+edges must stay within 30 ps of the mean arrival. Clock figures are in
 ``runs/sbs_route.rst``.
 
 Floorplan

@@ -117,8 +117,36 @@ foreach bterm [$block getBTerms] {
 puts "cts: $port_buffers input ports given a buffer of their own"
 
 # Build the trunk and tree from the north-edge pin
-clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
-  -sink_clustering_enable -dont_use_dummy_load
+# With TRUNK_BUFFER set, the trunk of clock_trunk.tcl joins the pin to a tap
+# in each region, and the builder makes a tree below each tap and below each
+# clock gate, and the APB clock's tree, and nothing above them. Without it,
+# the builder makes the whole tree.
+if {[info exists ::env(TRUNK_BUFFER)] && $::env(TRUNK_BUFFER) ne ""} {
+  source [file join [file dirname [info script]] clock_trunk.tcl]
+  set cts_nets {}
+  foreach net [build_trunk $clock_net] {
+    lappend cts_nets [$net getName]
+  }
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL" && [llength [$gated getITerms]] > 1} {
+        lappend cts_nets [$gated getName]
+      }
+    }
+  }
+  foreach port $::env(CLOCK_PORTS) {
+    if {$port ne $::env(CLOCK_PORT)} {
+      lappend cts_nets [[[$block findBTerm $port] getNet] getName]
+    }
+  }
+  puts "cts: trees below [llength $cts_nets] nets"
+  clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
+    -sink_clustering_enable -dont_use_dummy_load -clk_nets [join $cts_nets " "]
+} else {
+  clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
+    -sink_clustering_enable -dont_use_dummy_load
+}
 detailed_placement
 
 # Time the tree
@@ -153,13 +181,18 @@ proc pin_arrival {iterm} {
   set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   return [get_property $pin arrival_max_rise]
 }
+# With a trunk, the partitions hang on the trunk alone: from a net of the
+# shared delays, whose arrival at its driver met the target, the wire to the
+# partition pin still took two partitions 32 ps past it.
+set partition_sources [expr {[info exists ::env(TRUNK_BUFFER)] && $::env(TRUNK_BUFFER) ne "" ? "clktrunk_*" : "*"}]
 estimate_parasitics -placement
 read_arrivals
 set target [partition_target]
 set candidates {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
-  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+      || ![string match $partition_sources [[$driver getInst] getName]]} {
     continue
   }
   set arrival [get_property [sta::find_pin [[$driver getInst] getName]/Y] arrival_max_rise]
@@ -179,6 +212,9 @@ foreach iterm $partition_clocks {
       set best $net
       set best_distance $distance
     }
+  }
+  if {$best eq ""} {
+    error "cts: no clock net early enough for [[$iterm getInst] getName]"
   }
   set leaf [add_buffer clkbuf_partition_$index $::env(PARTITION_CLOCK_BUFFER) $best $x $y]
   $iterm connect $leaf

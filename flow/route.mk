@@ -112,8 +112,11 @@ TOP_FAST_VIEW := $(TOP_BANK_VIEWS)/sbs_bank_FF.lib
 # registers at SS in its routed views (165 to 184 ps). DELAY_STEP is the
 # first guess at one delay buffer, which each balance round measures.
 # HOLD_CELLS are the kit's hold cells, which the hold repairs may use beside
-# buffers; PORT_BUFFER is the buffer that each input port gets.
+# buffers; PORT_BUFFER is the buffer that each input port gets. TRUNK_BUFFER
+# drives the clock trunk (clock_trunk.tcl), with a repeater at most
+# TRUNK_STEP um apart.
 top_cts := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 CLOCK_WIRE_LAYER=M5 \
+  TRUNK_BUFFER=BUFx12_ASAP7_75t_L TRUNK_STEP=60 \
   CLOCK_ROOT_BUFFER=BUFx12_ASAP7_75t_L CLOCK_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
   DELAY_BUFFER=BUFx4_ASAP7_75t_L DELAY_STEP=15 TARGET_PERCENTILE=95 BALANCE_ROUNDS=4 LEAF_ARRIVAL=arrival_min_rise \
   BALANCE_PARASITICS=-placement \
@@ -146,7 +149,7 @@ sbs_13_eco_openroad := $(TOP_ROUTE_OPENROAD)
 sbs_12_detail_route_threads := $(TOP_ROUTE_THREADS)
 sbs_13_eco_threads := $(TOP_ROUTE_THREADS)
 
-$(eval $(call route_stage,sbs,10_cts,9_place,flow/cts_top.tcl,$(top_cts),$(TOP_FAST_VIEW) flow/clock_balance.tcl))
+$(eval $(call route_stage,sbs,10_cts,9_place,flow/cts_top.tcl,$(top_cts),$(TOP_FAST_VIEW) flow/clock_balance.tcl flow/clock_trunk.tcl))
 $(eval $(call route_stage,sbs,11_global_route,10_cts,flow/route_top.tcl,$(top_route),$(TOP_FAST_VIEW)))
 $(eval $(call route_stage,sbs,12_detail_route,11_global_route,flow/detail_route.tcl,$(top_detail_route),$(TOP_FAST_VIEW)))
 $(eval $(call route_stage,sbs,13_eco,12_detail_route,flow/eco_hold_top.tcl,$(top_eco),$(TOP_FAST_VIEW) $(PNR)/sbs/12_detail_route.spef flow/eco_hold.tcl))

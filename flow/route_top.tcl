@@ -43,13 +43,17 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion_
 estimate_parasitics -global_routing
 report_stage global_route_repaired
 
-# Repair hold on the global routes, and route the whole design again
-# The tree's wires, estimated on M5 at the tree stage, come out slower on
-# their global routes: hold at FF fell from +6 ps after the tree to -92 ps
-# here, on ingress and scan paths. The repair reads the global-route
-# parasitics (a new net is estimated from its placement), and the design is
-# then routed again in one pass, since hold repair under incremental routing
-# had not finished its first pass over 3,914 endpoints after 15 minutes.
+# Repair hold on the global routes, and route what it changed
+# The repair reads the global-route parasitics (a new net is estimated from
+# its placement). On the tree built by the stock builder, hold at FF fell
+# from +6 ps after the tree to -92 ps here, on ingress and scan paths, and
+# the repair under incremental routing had not finished its first pass over
+# 3,914 endpoints after 15 minutes, so the whole design was routed again
+# after it. On the trunk, hold at FF is within a few ps of its margin here,
+# and a whole second route moved setup by up to 60 ps on nets that the
+# repair had not touched (u_core_registers.sent_count[31], -24.6 to
+# -87.2 ps), so only the changed nets are routed again.
+global_route -start_incremental
 set enables [get_ports {scan_en test_mode}]
 unset_case_analysis $enables
 unset_dont_use $::env(HOLD_CELLS)
@@ -58,7 +62,7 @@ set_dont_use $::env(HOLD_CELLS)
 set_case_analysis 0 $enables
 detailed_placement
 check_placement -verbose
-global_route -verbose -congestion_report_file $reports/route_congestion_hold.rpt
+global_route -end_incremental -congestion_report_file $reports/route_congestion_hold.rpt
 write_guides $reports/route.guide
 
 estimate_parasitics -global_routing

@@ -246,6 +246,24 @@ is named in the last column.
      - -
      - 6,365.3
      - ``sbs_route.rst``
+   * - sbs
+     - clock tree on the trunk
+     - +9.3
+     - 0
+     - +7.3
+     - -
+     - -
+     - 6,022.4
+     - ``sbs_route.rst``
+   * - sbs
+     - global route on the trunk, hold repair under incremental routing
+     - -53.2
+     - -289
+     - +9.3
+     - 0
+     - -
+     - 6,217.2
+     - ``sbs_route.rst``
 
 The placement entry checks, seen failing on purpose, are recorded in
 ``place_entry_checks.rst``.
