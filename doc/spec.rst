@@ -535,7 +535,7 @@ between the columns in a north and a south half. Each region's registers
 and clock gates hang on a tap buffer at their centre. The trunk runs from
 the pin to the taps by the shortest way along the centre lines of the
 strips, the channels and the west and east regions, with a buffer at each
-branch and at most 60 um apart, and the tree builder makes the tree below
+branch and at most 100 um apart, and the tree builder makes the tree below
 each tap and each clock gate. Every leaf net of the core clock is then
 delayed by buffers to a common arrival, the 95th percentile of the leaves'
 early arrival at FF, fixed before any delay is added, because the builder

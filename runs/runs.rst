@@ -247,7 +247,7 @@ is named in the last column.
      - 6,365.3
      - ``sbs_route.rst``
    * - sbs
-     - clock tree on the trunk
+     - clock tree on a trunk, repeaters at most 60 um apart
      - +9.3
      - 0
      - +7.3
@@ -256,13 +256,31 @@ is named in the last column.
      - 6,022.4
      - ``sbs_route.rst``
    * - sbs
-     - global route on the trunk, hold repair under incremental routing
+     - global route on that trunk, hold repair under incremental routing
      - -53.2
      - -289
      - +9.3
      - 0
      - -
      - 6,217.2
+     - ``sbs_route.rst``
+   * - sbs
+     - clock tree on a trunk, repeaters at most 100 um apart
+     - +9.1
+     - 0
+     - +8.6
+     - -
+     - -
+     - 6,020.5
+     - ``sbs_route.rst``
+   * - sbs
+     - global route on that trunk, hold repair under incremental routing
+     - -34.4
+     - -167
+     - +9.1
+     - 0
+     - -
+     - 6,214.8
      - ``sbs_route.rst``
 
 The placement entry checks, seen failing on purpose, are recorded in

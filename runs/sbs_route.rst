@@ -461,18 +461,19 @@ Clock trunk
 -----------
 
 The tree stage now builds a trunk (``flow/clock_trunk.tcl``, settings
-``TRUNK_BUFFER=BUFx12_ASAP7_75t_L`` and ``TRUNK_STEP=60`` in
-``flow/route.mk``) before the tree builder runs. The free area of the top
-is cut into regions, each region's registers and clock gates hang on a tap
-buffer at their centre, and the trunk joins the clock pin to the taps along
-the centre lines of the strips, the channels and the west and east regions,
-so that no clock wire of the top runs over a partition. The builder then
-makes a tree below each tap (20 taps, 42 trunk buffers) and below each of
-the 128 clock gates and the APB clock, and the shared branch delays and
-leaf balancing follow as before. The partitions hang on trunk nets only:
-on the first trunk run, two partitions hung on nets of the shared delays
-reached 426.7 ps at SS against a target of 394.2 ps, since the wire from
-that net to the partition pin was not counted when the net was chosen.
+``TRUNK_BUFFER`` and ``TRUNK_STEP`` in ``flow/route.mk``) before the tree
+builder runs. The free area of the top is cut into regions, each region's
+registers and clock gates hang on a tap buffer at their centre, and the
+trunk joins the clock pin to the taps along the centre lines of the strips,
+the channels and the west and east regions, so that no clock wire of the
+top runs over a partition. A BUFx12 stands at the root, at each branch and
+at each tap's point, with repeaters at most ``TRUNK_STEP`` um apart. The
+builder then makes a tree below each of the 20 taps and each of the 128
+clock gates and the APB clock, and the shared branch delays and leaf
+balancing follow as before. The partitions hang on trunk nets only: on the
+first trunk run, two partitions hung on nets of the shared delays reached
+426.7 ps at SS against a target of 394.2 ps, since the wire from that net
+to the partition pin was not counted when the net was chosen.
 
 The global route stage repairs hold under incremental routing, so that only
 the nets that the repair touched are routed again. On the first trunk run
@@ -480,63 +481,91 @@ the hold repair still ended with a whole second global route, which moved
 setup from -24.6 to -87.2 ps at ``u_core_registers.sent_count[31]``, a net
 that the repair had not touched.
 
-Both trunk runs started from the placed database of ``make signoff`` at
-commit 937661f (``build/pnr/sbs/9_place.odb`` of that run), the first on 4
-threads, the second, with the flow of this section, on one thread
-(``ROUTE_CPUS=14 ROUTE_THREADS=1``). The tree built by the stock builder is
-that of the same ``make signoff`` run (8 threads). The port-register
-arrivals were read at SS with a global route of each stage's database and
-its parasitics, in a session of one corner, as ``make targets`` reads them
-on extracted ones.
+All runs started from the placed database of ``make signoff`` at commit
+937661f (``build/pnr/sbs/9_place.odb`` of that run). The stock builder's
+tree is that of the same ``make signoff`` run (8 threads). The trunk with
+repeaters at most 60 um apart ran on one thread (``ROUTE_CPUS=14
+ROUTE_THREADS=1``), the one at most 100 um apart on 4 (``ROUTE_CPUS=4-7``).
+The register arrivals were read at SS on a global route of each run's
+final global-route database and its parasitics, in a session of one corner,
+as ``make targets`` reads them on extracted ones.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - stock builder's tree
-     - trunk
+     - trunk, 60 um
+     - trunk, 100 um (kept)
+   * - trunk buffers
+     - -
+     - 42
+     - 32
+   * - common arrival of the leaves at FF
+     - 283.1 ps
+     - 302.4 ps
+     - 286.9 ps
    * - hold buffers after the tree
      - 1,577
      - 1,136
-   * - hold at FF, global route before repair
-     - -118.6 ps (TNS -67.5 ns)
-     - 0.0 ps
-   * - setup at SS, global route before repair
-     - -302.3 ps
-     - -435.3 ps (first trunk run)
+     - 1,091
+   * - global route before repair: setup at SS, hold at FF
+     - -302.3 ps, -118.6 ps (TNS -67.5 ns)
+     - -435.3 ps (first trunk run), 0.0 ps
+     - -190.8 ps, +4.5 ps
    * - hold buffers added at global route
-     - 708 (then a whole second global route)
-     - 80 (incremental)
-   * - setup at SS, end of global route
+     - 708, then a whole second global route
+     - 80, incremental
+     - 65, incremental
+   * - end of global route: setup at SS
      - -43.6 ps (TNS -709 ps)
      - -53.2 ps (TNS -289 ps)
-   * - hold at FF, end of global route
+     - -34.4 ps (TNS -167 ps)
+   * - end of global route: hold at FF
      - -41.7 ps (TNS -26.3 ns)
      - +9.3 ps (TNS 0)
+     - +9.1 ps (TNS 0)
    * - cells, end of global route
      - 36,657
      - 35,302
+     - 35,269
    * - cell area, end of global route
      - 6,365.3 um2
      - 6,217.2 um2
+     - 6,214.8 um2
    * - global route wire length
      - 839,306 um
      - 825,923 um
-   * - port registers on ``clk`` at SS, global route
+     - 825,416 um
+   * - port registers on ``clk`` at SS
      - 502.7 to 647.1 ps, 144.4 ps apart
      - 537.0 to 577.7 ps, 40.7 ps apart
-   * - all registers on ``clk`` at SS, global route
+     - 504.0 to 546.7 ps, 42.7 ps apart
+   * - all registers on ``clk`` at SS
      - 153.8 ps apart
      - 44.5 ps apart
-   * - partition clock pins at SS, global route
+     - 49.4 ps apart
+   * - partition clock pins at SS
      - 350.5 to 365.4 ps
      - 373.5 to 399.0 ps
+     - 354.4 to 373.0 ps
+   * - densest 20 um bin, west region and north strip
+     - 0.66, 0.58
+     - 0.64, 0.59
+     - 0.64, 0.58
 
-No layer overflowed in either run. Sign-off allows the port registers
-47.1 ps apart at SS; the trunk meets that on global-route parasitics, which
-is not yet a sign-off figure. The worst setup paths at the end of the
-trunk's global route run into ``u_bank_4/header_link[2]`` (-53.2 ps) and
-``u_bank_5/header_link[2]`` (-31.5 ps) from ``u_dispatch``, into
-``u_write_rotator.write_data[224]`` (-34.7 ps), to ``scan_out[2]``
-(-33.3 ps) and into ``u_core_registers.sent_count[31]`` (-26.9 ps). The
-trunk has not been taken through detailed routing yet.
+No layer overflowed in any run. With repeaters 60 um apart a trunk stage
+took 31 to 46 ps at SS, most of it the buffer's own delay, and the tap of
+the west region's south half was ten trunk stages from the pin (376 ps at
+SS); 100 um apart the trunk has ten fewer buffers, the leaves need
+15.5 ps less common arrival, and the worst trunk slew on the global routes
+is 41.0 ps at SS (``clktrunk_9``), within the 60 ps clock slew limit.
+Sign-off allows the port registers 47.1 ps apart at SS; the trunk meets
+that on global-route parasitics, which is not yet a sign-off figure (on the
+stock builder's tree the same reading gave 144.4 ps where the extracted
+final views gave 119.8 ps). The worst setup paths at the end of the kept
+run's global route run into ``u_write_rotator.write_data[224]``
+(-34.4 ps), ``u_bank_7/header_slot[4]`` (-31.1 ps),
+``u_core_registers.sent_count[31]`` (-21.0 ps) and
+``u_dispatch.route_allowed[1]`` (-21.0 ps). The trunk has not been taken
+through detailed routing yet.

@@ -109,9 +109,13 @@ def run_commit():
         commit = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "--short", "HEAD"],
                                 capture_output=True, text=True, check=True).stdout.strip()
         changed = subprocess.run(["git", "-C", str(ROOT), "status", "--porcelain", "--untracked-files=no"],
-                                 capture_output=True, text=True, check=True).stdout.strip()
+                                 capture_output=True, text=True, check=True).stdout.splitlines()
     except (OSError, subprocess.CalledProcessError):
         return "an unknown commit", False
+    # The record itself does not count: the first level's measurement rewrites
+    # it before the second level's is taken
+    record = Path(arguments.record).as_posix() if arguments.record else None
+    changed = [line for line in changed if line[3:].strip() != record]
     return commit, bool(changed)
 
 
