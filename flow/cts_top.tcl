@@ -116,6 +116,34 @@ foreach bterm [$block getBTerms] {
 }
 puts "cts: $port_buffers input ports given a buffer of their own"
 
+# Give every output port that a partition pin drives a buffer of its own
+# The bank scan chains end on scan_out[0] and scan_out[1] straight from a
+# partition's pin, which sign-off's port-buffer item counts as logic.
+set output_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  set name port_buffer_$port_buffers
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(PORT_BUFFER)] $name]
+  set inner [odb::dbNet_create $block ${name}_net]
+  $driver disconnect
+  $driver connect $inner
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $net
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+  incr output_buffers
+}
+puts "cts: $output_buffers output ports driven by a partition given a buffer of their own"
+
 # Build the trunk and tree from the north-edge pin
 # With TRUNK_BUFFER set, the trunk of clock_trunk.tcl joins the pin to a tap
 # in each region, and the builder makes a tree below each tap and below each

@@ -9,7 +9,10 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Join the rails on M1 and M2 straight to M7 straps, so that M3 to M6 carry
-# no straps in the strips and channels between the partitions
+# no straps in the strips and channels between the partitions. The stack's
+# cuts stand 0.078 um apart: by default its V6 cuts stood 0.066 um apart,
+# 34 nm between cuts where the deck wants 45 nm (V6.S.1-2-3, 32,875
+# markers in the top's sign-off run of make signoff at commit 937661f).
 define_pdn_grid -name core -voltage_domains Core -pins $::env(PDN_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -17,7 +20,7 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch 10.8 -offse
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
 
 # Spread the cuts above M6, whose default arrays break the via spacing rules
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}

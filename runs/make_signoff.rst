@@ -1,6 +1,93 @@
 Whole sign-off from a clean checkout
 ====================================
 
+Commit 937661f
+--------------
+
+``make signoff`` ran from a fresh clone of commit 937661f in a build folder
+of its own, with an empty home folder and the flow's default CPU sets and
+thread counts (placement 4 threads, tree and global route 8, the top's
+detailed route 14). It started at 11:17 UTC and ended at 15:53 UTC,
+4 hours and 36 minutes, and rebuilt every result of the flow from
+committed files on a new machine. Its summary::
+
+   make signoff at commit 937661f68d44, started 2026-12-21 11:17 UTC, finished 15:53 UTC
+
+   step             verdict  time     log
+   synth-bank       PASS     0:00:21  build/signoff/logs/synth-bank.log
+   synth-top        PASS     0:00:28  build/signoff/logs/synth-top.log
+   layout-bank      PASS     0:36:07  build/signoff/logs/layout-bank.log
+   layout-top       PASS     2:42:28  build/signoff/logs/layout-top.log
+   signoff-bank     PASS     0:15:45  build/signoff/logs/signoff-bank.log
+   signoff-top      OPEN     1:17:22  build/signoff/logs/signoff-top.log
+   targets          PASS     0:01:35  build/signoff/logs/targets.log
+   flat-timing      OPEN     0:11:07  build/signoff/logs/flat-timing.log
+   scan-shift-bank  PASS     0:00:14  build/signoff/logs/scan-shift-bank.log
+   scan-shift-top   PASS     0:03:54  build/signoff/logs/scan-shift-top.log
+   four-state-bank  PASS     0:00:06  build/signoff/logs/four-state-bank.log
+   four-state-top   PASS     0:01:27  build/signoff/logs/four-state-top.log
+
+   result: OPEN, not signed off, and the misses stand in signoff/pending
+
+The bank: ``SIGNOFF PASS sbs_bank: 28 passed``, with the same figures as
+before to the last digit (setup +19.3 ps at SS, hold +4.1 ps at FF).
+
+The top: ``SIGNOFF OPEN sbs (not signed off): 23 passed; open: routing,
+drc, lvs, slack, clocks, electrical, record``. The gate-level simulation
+passed its 22 runs. The top's tree and global route repeated, to the last
+digit, the same flow run stage by stage on 7 threads in the build folder
+(tree: 34,907 cells, setup +10.6 ps, hold +6.1 ps; global route: setup
+-43.6 ps, hold -41.7 ps), and the router again left 23,750, 5,402 and
+4,217 violations after its three iterations. Final views: setup -67.5 ps
+at SS, hold -19.5 ps at FF (TNS -265 ps), 36,657 cells.
+
+.. list-table:: Open checks of the top
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup -57.6 ps at SS (16 of 18,814 endpoints, ingress into
+       ``u_dispatch.route_timestamp``); hold -19.5 ps at FF (40
+       endpoints, ingress ``in_data`` to ``stage_data``), -17.8 ps at SS,
+       -13.4 ps at TT, the same in the shift mode
+   * - clocks
+     - port registers up to 67.4 ps from their mean at SS against 47.05 ps
+       (107 of 1,086), 47.7 ps at TT; clock slew 234.2 ps at TT on 4 pins
+       against 60 ps
+   * - electrical
+     - slew over 320 ps on 4 pins at SS (worst 382.8 ps at
+       ``u_merge.merge_timestamp[72]``); ``scan_out[0]`` and ``scan_out[1]``
+       driven by a partition pin with no buffer
+   * - routing
+     - 33 of 37 items, the router's 4,217 violations: 2,084 in the west
+       region, 1,449 in the north strip, 682 in the east region
+   * - drc
+     - 16 of 19 items, on 207 of 1,035 windows: V6.S.1-2-3 with 32,875
+       markers at the top grid's M2-to-M7 via stacks, whose V6 cuts stood
+       34 nm apart against 45 nm, and metal and via rules where the route
+       left violations (M4.S.2 108, V4.S.1-2-3 55 and fewer)
+   * - lvs
+     - 243 shorts of the unfinished route
+   * - record
+     - no baseline row for the top
+
+Figures of the top's run: power 206.7 mW (177.3 mW in the SRAMs, an
+estimate on the typical-only SRAM model), static IR drop 1.95% against
+2.0%, fed over the M9 pins (an estimate), wire length 755,274 um. Flat
+timing (``runs/flat_timing.rst`` describes the script): setup -57.6 ps
+at SS, hold -19.5 ps at FF, bank-to-top hold -11.5 ps at FF, top-to-bank
+setup -27.2 ps at SS. Targets, scan shift through every chain and the
+four-state simulations passed at both levels.
+
+The V6 markers come from the grid, not the route: the stack that joins the
+M2 rails to the M7 straps put its V6 cuts 0.066 um apart. The grid now
+spaces every cut of that stack 0.078 um apart (V6 cuts 46 nm apart, read
+off the vias of the new grid stage); no sign-off run has seen it yet.
+
+Commit b955b51
+--------------
+
 ``make signoff`` ran once from a fresh clone of commit b955b51 in a build
 folder of its own, with an empty home folder and the flow's default CPU
 sets and thread counts (the top's detailed route on 14 threads). It

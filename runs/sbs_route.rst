@@ -569,3 +569,14 @@ run's global route run into ``u_write_rotator.write_data[224]``
 ``u_core_registers.sent_count[31]`` (-21.0 ps) and
 ``u_dispatch.route_allowed[1]`` (-21.0 ps). The trunk has not been taken
 through detailed routing yet.
+
+The tree stage also gives ``scan_out[0]`` and ``scan_out[1]``, which a
+partition pin drove straight, a BUFx2 at their pins. Run from the same
+placed database on 4 threads (``ROUTE_CPUS=4-7``) with the 100 um trunk, it
+ended its global route at setup -75.5 ps at SS (TNS -200.5 ps), hold +9.9 ps
+at FF, 35,267 cells: the worst endpoint is again
+``u_write_rotator.write_data[224]``, 41 ps worse than in the run without
+the two buffers, and the other worst paths within 2 ps of it. A path that
+moves 41 ps from two buffers at the die's edge is read here as the
+noise of placement legalization and repair on that path, not as their
+cost; it has not been traced.

@@ -14,31 +14,32 @@ eight oldest-first selection trees.
 
 The design is **not signed off**. Both levels are synthesized at full size
 and placed on the designed floorplan. `make signoff` rebuilt both levels
-from a clean checkout to GDS at commit b955b51 and ran every check
+from a clean checkout to GDS at commit 937661f and ran every check
 (`runs/make_signoff.rst`): the bank passes its whole sign-off run (SIGNOFF
-PASS), and the top, taken through its clock tree, routing and GDS as a
-first pass that leaves router violations and hold misses, ends SIGNOFF
-OPEN with every miss in `signoff/pending` (see Open items). Only a SIGNOFF
-PASS at both levels signs the design off.
+PASS), and the top, whose router stops after three iterations and which has
+had no hold ECO, ends SIGNOFF OPEN with every miss in `signoff/pending`;
+the result of `make signoff` is OPEN. The top's clock trunk came after
+that run and has been taken to global route only (`runs/sbs_route.rst`).
+Only a SIGNOFF PASS at both levels signs the design off.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 941 ps | bank routed, extracted: +19.3 ps setup; top first-pass route, extracted: -35.1 ps; flat: -284.7 ps on header nets that reach the partitions at over 1 ns; top rebuilt on views with the input slew limit: -29.7 ps, flat -43.7 ps | `make signoff` at commit b955b51, `runs/make_signoff.rst`; flow of commit d47d9f2, `runs/sbs_route.rst` and `runs/flat_timing.rst` |
-| hold at SS and FF | met | bank +4.1 ps at FF, +21.5 ps at SS; top first-pass route, before its hold ECO: -56.5 ps at FF, -54.0 ps at SS; rebuilt top: -45.3 ps at FF | `make signoff` at commit b955b51; flow of commit d47d9f2, `runs/sbs_route.rst` |
+| core clock at SS (0.63 V, 100 C) | 941 ps | bank routed, extracted: +19.3 ps setup; top routed, extracted: -57.6 ps (16 endpoints); flat: -57.6 ps; top on the clock trunk at global route: -34.4 ps (an estimate) | `make signoff` at commit 937661f, `runs/make_signoff.rst`; flow of commit 21fd0ac, `runs/sbs_route.rst` |
+| hold at SS and FF | met | bank +4.1 ps at FF, +21.5 ps at SS; top routed, no hold ECO: -19.5 ps at FF (40 endpoints), -17.8 ps at SS; flat bank-to-top -11.5 ps at FF; top on the clock trunk at global route: +9.1 ps at FF (an estimate) | `make signoff` at commit 937661f; flow of commit 21fd0ac, `runs/sbs_route.rst` |
 | throughput | 1000 cells per 1000 cycles | 1000 | bench run `workload`, commit 08174e8 |
 | idle-link latency | at most 28 cycles | 24 (10 at best) | bench run `latency`, commit 08174e8 |
 | drops behind an obeying upstream | none | none, peak occupancy 244 of 256 | bench run `hotspot`, commit 08174e8 |
-| SLVT share | at most 35% of cells | bank 19.6%, top 2.8%, whole element 16.4% (routed) | `runs/targets.rst`, `make signoff` at commit b955b51 |
+| SLVT share | at most 35% of cells | bank 19.6%, top 3.6%, whole element 16.8% (routed) | `runs/targets.rst`, `make signoff` at commit 937661f |
 | partition starting utilization | 52% | 51.8% at the floorplan, 53.8% routed | `runs/targets.rst`, commit 72fc68c |
 | channels between partitions | at most 12 um | 11.664 and 11.880 um | `runs/sbs_place.rst` |
 | outline | twice as wide as high | 440.64 x 220.32 um | `runs/sbs_place.rst` |
-| placed cells | about 203,000 | 212,822 routed (top 41,158, each bank 21,458) | `runs/targets.rst`, `make signoff` at commit b955b51 |
+| placed cells | about 203,000 | 208,321 routed (top 36,657, each bank 21,458) | `runs/targets.rst`, `make signoff` at commit 937661f |
 | SRAM macros | 16 | 16 | `runs/sbs_bank_place.rst` |
 | first global route of the top | no overflow | no overflow, strips at most 40.4% used | `runs/sbs_place.rst` |
-| static IR drop | 1.0% partition, 2.0% top | bank 0.78%; top under 2.0% on both rails, fed over its M9 pins (estimates: 2.5 mW per SRAM, typical-only SRAM model; 1.95% VDD and 1.91% VSS at commit 4eae84f) | `signoff run` on each level, `make signoff` at commit b955b51 |
-| DRC and LVS | clean | bank clean (no marker beyond a stock block's); top: 16 metal and via rules and 362 shorts of its unfinished first-pass route | `make signoff` at commit b955b51 |
+| static IR drop | 1.0% partition, 2.0% top | bank 0.78%; top 1.95%, fed over its M9 pins (estimates: 2.5 mW per SRAM, typical-only SRAM model) | `signoff run` on each level, `make signoff` at commit 937661f |
+| DRC and LVS | clean | bank clean (no marker beyond a stock block's); top: 16 metal and via rules (32,875 V6 markers of its grid's via stacks among them) and 243 shorts of its unfinished route | `make signoff` at commit 937661f |
 
 ## RTL freeze
 
@@ -83,34 +84,30 @@ stand in `signoff/pending` with their figures.
 
 ## Open items
 
-- The top's first pass leaves 6,824 router violations (the router stops
-  after two iterations) in the dense west region and north strip, so its
-  routing, DRC and LVS checks fail, and its hold ECO (`make eco-top`) has
-  not produced a database: hold misses by 56.5 ps at FF. Every miss of its
-  whole sign-off run stands in `signoff/pending` with its figure
-  (`runs/make_signoff.rst`).
-- The top's global route stage gave -228.8 ps of setup in the clean
-  rebuild against -127.0 ps in the earlier build from the same inputs;
-  the stage checksums do not record thread counts, so the cause is not
-  settled.
-- The top's clock tree costs 4,514 hold buffers at the clock tree stage,
-  because its insertion is about 300 ps at FF and 540 ps at SS and the 5%
-  derates act on most of it, and its port registers spread over 100 ps at
-  SS against the 30 ps the plan asks for. A shorter tree is the next step.
-- Flat timing fails on the first-pass top (`runs/flat_timing.rst`). Its
-  setup miss comes from header nets that reach the partition pins at over
-  1 ns, which no check limited until the partition views got the kit's
-  320 ps input limit (commit 3cd7bb4). The top rebuilt on those views
-  and routed (flow of commit d47d9f2, outside make signoff) misses flat
-  setup by 43.7 ps rather than 284.7 ps, and its slew misses fell from 110
-  pins to 1 (`runs/sbs_route.rst`); hold is still left to the ECO.
-- 15 APB inputs reach logic with no input buffer (the electrical check's
-  port-buffer item), in the clean rebuild and in the rebuilt top.
+- The top's router stops after three iterations and leaves 4,217
+  violations (west region 2,084, north strip 1,449, east region 682), so
+  its routing, DRC and LVS checks fail; its hold ECO (`make eco-top`) has
+  not produced a database. Every miss of its whole sign-off run stands in
+  `signoff/pending` with its figure (`runs/make_signoff.rst`).
+- The top's grid put the V6 cuts of its M2-to-M7 via stacks 34 nm apart
+  (32,875 DRC markers); the grid now spaces them 46 nm apart, which no
+  sign-off run has seen yet.
+- The clock trunk (commit 21fd0ac) keeps the port registers 42.7 ps apart
+  at SS and hold at +9.1 ps at FF on global-route parasitics, against
+  144.4 ps and -41.7 ps on the stock builder's tree; it has not been
+  detail-routed or signed off. The worst setup endpoint of its global
+  route, `u_write_rotator.write_data[224]`, moved between -34.4 and
+  -75.5 ps between two runs that differ by two port buffers.
+- Flat timing fails on the top of `make signoff` at commit 937661f
+  (setup -57.6 ps at SS, hold -19.5 ps at FF, bank-to-top hold -11.5 ps).
 - The bank's hold margin at FF is 4.1 ps, less than the 4 to 6 ps that
   flat timing with the top can cost, so flat timing may reopen it.
 - The top is fed over all its M9 supply pins in the sign-off's IR check,
   which is optimistic until the chip's bump map is known, and its drop of
   1.95% is close to its 2.0% share.
+- The stage checksums record each stage's thread count from commit
+  937661f; at 7 and 8 threads the top's tree and global route came out the
+  same to the last digit.
 - Cells that are still in the element 2,048 ticks after fabric entry can
   leave out of order (row R12 of the design review). The element has no
   aging logic, so the specification bounds how long the fabric may stop
