@@ -81,6 +81,16 @@ puts "cts: $tie_copies partition pins given a tie cell of their own"
 # inputs went straight to the address decode and the write data registers,
 # since nothing repairs their slow paths. The clock ports keep their roots.
 set port_buffers 0
+proc add_port_buffer {bterm input output} {
+  global block db port_buffers
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(PORT_BUFFER)] port_buffer_$port_buffers]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getSigType] eq "CLOCK"
@@ -100,19 +110,12 @@ foreach bterm [$block getBTerms] {
   if {!$logic} {
     continue
   }
-  set name port_buffer_$port_buffers
-  set buffer [odb::dbInst_create $block [$db findMaster $::env(PORT_BUFFER)] $name]
-  set output [odb::dbNet_create $block ${name}_net]
+  set output [odb::dbNet_create $block port_buffer_${port_buffers}_net]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $output
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  set box [$bterm getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  incr port_buffers
+  add_port_buffer $bterm $net $output
 }
 puts "cts: $port_buffers input ports given a buffer of their own"
 
@@ -129,17 +132,10 @@ foreach bterm [$block getBTerms] {
   if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} {
     continue
   }
-  set name port_buffer_$port_buffers
-  set buffer [odb::dbInst_create $block [$db findMaster $::env(PORT_BUFFER)] $name]
-  set inner [odb::dbNet_create $block ${name}_net]
+  set inner [odb::dbNet_create $block port_buffer_${port_buffers}_net]
   $driver disconnect
   $driver connect $inner
-  [$buffer findITerm A] connect $inner
-  [$buffer findITerm Y] connect $net
-  set box [$bterm getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  incr port_buffers
+  add_port_buffer $bterm $inner $net
   incr output_buffers
 }
 puts "cts: $output_buffers output ports driven by a partition given a buffer of their own"
