@@ -609,8 +609,14 @@ pins on M6. The top joins them with M7 straps and adds an M8 and M9 mesh
 with its supply pins on M9. The static drop limit of 3% per rail is split
 as 1.0% inside a partition and 2.0% at the top, because the drops add.
 The sign-off's drop analysis feeds each bank over its 15 M6 supply pins of
-each net and the top over all its M9 supply pins. The chip's bump map is
-not known at this level, so the top's figure is optimistic until it is.
+each net and the top over all its M9 supply pins. The top's supply pins
+are its M9 straps, 1.6 um wide at a pitch of 21.6 um for each net, and
+the analysis holds each of them at the supply along its whole length: the
+top's figure assumes that the chip feeds every M9 strap of both nets from
+above along its length. The chip's bump map is not known at this level, so the
+top's figure is optimistic until it is; with bumps at a coarser pitch the
+drop rises, and chip integration repeats the analysis with its own feed
+points.
 
 Size
 ----

@@ -171,9 +171,12 @@ $(PNR)/sbs/sbs.gds: $(PNR)/sbs/final.odb $(PNR)/sbs_bank/sbs_bank.gds scripts/pl
 	  2>&1 | tee -a $(PNR)/sbs/logs/gds.log
 	@mv $(@D)/sbs.tmp.gds $@
 
-# Routed layout picture of the top, from its GDS, for the records
+# Routed layout pictures, from the GDS, for the records
 runs/sbs_route.png: $(PNR)/sbs/sbs.gds scripts/route_image.py
 	klayout -zz -r scripts/route_image.py -rd gds=$< -rd image=$@ -rd title=sbs
+
+runs/sbs_bank_route.png: $(PNR)/sbs_bank/sbs_bank.gds scripts/route_image.py
+	klayout -zz -r scripts/route_image.py -rd gds=$< -rd image=$@ -rd title=sbs_bank -rd top=M6
 
 $(BANK_ROUTED_ABSTRACT)/sbs_bank_%.lib: $(BANK_ROUTED_ABSTRACT)/sbs_bank.lef
 	@test -f $@

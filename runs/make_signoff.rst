@@ -31,6 +31,9 @@ committed files on a new machine. Its summary::
 
 The bank: ``SIGNOFF PASS sbs_bank: 28 passed``, with the same figures as
 before to the last digit (setup +19.3 ps at SS, hold +4.1 ps at FF).
+Its routed layout picture, ``runs/sbs_bank_route.png`` (M2 to M6, from this
+run's GDS, by ``make runs/sbs_bank_route.png``), shows the two SRAMs as
+empty outlines, since the kit has no layout for them.
 
 The top: ``SIGNOFF OPEN sbs (not signed off): 23 passed; open: routing,
 drc, lvs, slack, clocks, electrical, record``. The gate-level simulation

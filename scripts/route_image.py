@@ -1,7 +1,9 @@
 # Routed layout picture, drawn from a GDS
-# klayout's -rd options set gds (the stream), image (the PNG) and title.
-# The signal metals M2 to M7 are drawn over each other, lowest first; the
-# supply straps on M8 and M9 are left out, since they would cover the rest.
+# klayout's -rd options set gds (the stream), image (the PNG), title and
+# top (the highest signal metal, M7 unless given). The signal metals from M2
+# up to it are drawn over each other, lowest first; the supply straps above
+# are left out, since they would cover the rest. The bank routes up to M6,
+# so its picture is drawn with top=M6.
 
 import klayout.db as kdb
 import klayout.lay as klay
@@ -15,6 +17,15 @@ METALS = [
     ("M7", 70, 0x303030),
 ]
 
+try:
+    top
+except NameError:
+    top = "M7"
+names = [name for name, _, _ in METALS]
+if top not in names:
+    raise RuntimeError(f"image: top metal {top} is not one of {', '.join(names)}")
+METALS = METALS[: names.index(top) + 1]
+
 print(f"image: reading {gds}")
 view = klay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -25,7 +36,7 @@ layout = view.cellview(index).layout()
 view.clear_layers()
 for name, number, color in METALS:
     if layout.find_layer(number, 0) is None:
-        raise SystemExit(f"image: {gds} has no {name} ({number}/0)")
+        raise RuntimeError(f"image: {gds} has no {name} ({number}/0)")
     properties = klay.LayerPropertiesNode()
     properties.source = f"{number}/0@{index + 1}"
     properties.fill_color = color

@@ -74,3 +74,8 @@ min = 1000
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 28
+
+# Outline fixed at RTL freeze: 440.64 x 220.32 um, twice as wide as high
+[[goal]]
+figure = "die_area_um2"
+max = 97082

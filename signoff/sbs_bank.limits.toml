@@ -31,3 +31,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Partition outline fixed at RTL freeze: 80.352 x 81.000 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6509
