@@ -63,6 +63,27 @@ foreach inst $changed {
     }
   }
 }
+
+# Drop the wires of the nets that the detailed route left in violation too,
+# so that the ECO's route draws them afresh. On the top two scan-enable nets
+# stayed 0.018 um too close to a supply via stack on M3 through the router's
+# last 50 iterations, at the output pins of their BUFx16f repeaters.
+if {![file exists $::env(ROUTE_DRC)]} {
+  error "eco: no detailed route report $::env(ROUTE_DRC)"
+}
+set file [open $::env(ROUTE_DRC)]
+set report [read $file]
+close $file
+foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name from $::env(ROUTE_DRC)"
+  }
+  if {[$net getSigType] in {SIGNAL CLOCK} && ![dict exists $touched $name]} {
+    puts "eco: reroute $name, left in violation by the detailed route"
+    dict set touched $name $net
+  }
+}
 dict for {name net} $touched {
   puts "eco: reroute $name"
   set wire [$net getWire]

@@ -68,8 +68,17 @@ top_macros := MACRO_HALO=1.08 MACRO_GRID="0.432 0.27" WEST_SHARE=0.57 CHANNEL_WI
 top_pins := PIN_LAYER_H=M4 PIN_LAYER_V=M5 PIN_SPAN=0.9
 top_tapcell := TAP_CELL=TAPCELL_ASAP7_75t_L TAP_DISTANCE=25 MACRO_HALO=1.08
 top_pdn := PDN_PIN_LAYER=M9
-top_scan_chains := CHAIN_CLOCKS="clk clk clk apb_clk" SCAN_BAND=5.4 SCAN_BUFFER=BUFx2_ASAP7_75t_L PLACE_DENSITY=0.55
-top_global_place := PLACE_DENSITY=0.55 SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 CLUSTER_FLOPS=u_merge.* CLUSTER_GAP=2 CLUSTER_WIDTH=12
+# The top's cells fill about 14% of the area outside the partitions, but at a
+# target density of 0.55 the placer packed the ingress logic into the middle
+# of the west region and the route table into a cluster in the north strip:
+# 5 um bins up to 0.91 full, with 238 signal pins a bin at the 90th
+# percentile of the west region. At 0.35 the west region spreads over its
+# height (0.45 full and 166 pins at the 90th percentile), the router's first
+# iteration left 19,667 violations in 22 minutes against 23,750 in 31, and
+# setup at global route improved from -34.4 to -21.9 ps (runs/sbs_route.rst).
+TOP_DENSITY := 0.35
+top_scan_chains := CHAIN_CLOCKS="clk clk clk apb_clk" SCAN_BAND=5.4 SCAN_BUFFER=BUFx2_ASAP7_75t_L PLACE_DENSITY=$(TOP_DENSITY)
+top_global_place := PLACE_DENSITY=$(TOP_DENSITY) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 CLUSTER_FLOPS=u_merge.* CLUSTER_GAP=2 CLUSTER_WIDTH=12
 top_detail_place := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SPARE_ANCHOR=u_merge.* SPARE_GROUPS=4 SPARE_CELLS="$(SPARE_CELLS)" \
   SPARE_EAST_OF_PARTITIONS=1
 top_global_route := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 LAYER_ADJUSTMENT=0.25

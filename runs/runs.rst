@@ -282,6 +282,42 @@ is named in the last column.
      - -
      - 6,214.8
      - ``sbs_route.rst``
+   * - sbs
+     - global route, placed at target density 0.35
+     - -21.9
+     - -72
+     - +10.0
+     - 0
+     - -
+     - 6,272.2
+     - ``sbs_route.rst``
+   * - sbs
+     - global route, density 0.35 and one site of padding
+     - -60.1
+     - -570
+     - +9.9
+     - 0
+     - -
+     - 6,377.6
+     - ``sbs_route.rst``
+   * - sbs
+     - global route, density 0.55 and one site of padding
+     - -39.7
+     - -242
+     - +6.7
+     - 0
+     - -
+     - 6,247.1
+     - ``sbs_route.rst``
+   * - sbs
+     - detailed route at density 0.35, no iteration cap (64 iterations), extracted
+     - -32.8
+     - -124
+     - -13.5
+     - -
+     - 2
+     - 6,272.2
+     - ``sbs_route.rst``
 
 The placement entry checks, seen failing on purpose, are recorded in
 ``place_entry_checks.rst``.

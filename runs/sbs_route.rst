@@ -580,3 +580,142 @@ the two buffers, and the other worst paths within 2 ps of it. A path that
 moves 41 ps from two buffers at the die's edge is read here as the
 noise of placement legalization and repair on that path, not as their
 cost; it has not been traced.
+
+Placement density and the uncapped router
+-----------------------------------------
+
+The router of make signoff at commit 937661f left 23,750 violations after
+its first iteration and 4,217 after its third, where the flow stopped it.
+The placed picture and the bins of the placed database showed why the west
+region and the north strip were the worst: with a target density of 0.55
+the placer packed each ingress link's registers into the middle of the west
+region (link 0, whose pins lie at 185 to 209 um, had its median register at
+113 um; all eight links overlapped between 60 and 175 um), and the route
+table's 576 registers and their read multiplexers into a cluster of about
+38 x 20 um in the north strip beside the APB pins. The top's cells cover
+only about 14% of the area outside the partitions, so nothing but the
+target density held them together. Of the 4,217 violations, 1,700 lay
+within about 2 um of the M7 straps, where the M2-to-M7 via stacks stand,
+at 1.6 times the density elsewhere; the router's violations of that run
+were mostly M2 end-of-line keep-out (5,676 after the first iteration).
+
+Three placements were run from the scan-swapped database of that make
+signoff run (the flow of the working tree after commit df8ed66, 4 threads
+each, ``PNR_CPUS`` and ``ROUTE_CPUS`` 0-3, 4-7 and 8-11), through the tree
+and global route. The bins are 5 um squares, of cell area and of signal
+pins, read on each global-routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - west region: 90th percentile, densest bin
+     - west region: signal pins a bin, 90th percentile
+     - north strip: densest bin
+     - setup at SS, end of global route
+     - hold at FF
+   * - target density 0.55 (the clock-trunk run above)
+     - 0.63, 0.91
+     - 238
+     - 0.97
+     - -34.4 ps (TNS -167 ps)
+     - +9.1 ps
+   * - target density 0.35
+     - 0.45, 0.57
+     - 166
+     - 0.67
+     - -21.9 ps (TNS -72 ps)
+     - +10.0 ps
+   * - target density 0.35, one site of padding on each side of every
+       cell in global and detailed placement
+     - 0.41, 0.65
+     - 152
+     - 0.70
+     - -60.1 ps (TNS -570 ps)
+     - +9.9 ps
+   * - target density 0.55, one site of padding
+     - 0.58, 0.81
+     - 220
+     - 0.82
+     - -39.7 ps (TNS -242 ps)
+     - +6.7 ps
+
+No run overflowed. Padding cost setup in both runs that had it and was not
+kept; the flow now places the top at a target density of 0.35
+(``TOP_DENSITY`` in ``flow/pnr.mk``). The west region then spreads over its
+whole height and each link's registers move towards its own pins.
+
+That run was taken through detailed routing with the router's cap lifted
+(``END_ITERATION=64``, the router's own limit) on 14 threads
+(``TOP_ROUTE_CPUS=0-13``). It ended with 2 violations after 64 iterations
+in 3 hours 3 minutes, at a peak of 41.8 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iterations
+     - violations after them
+     - time
+   * - 0
+     - 19,667 (23,750 at density 0.55)
+     - 22 min (31 min)
+   * - 1
+     - 2,871 (5,402)
+     - 29 min (51 min)
+   * - 2
+     - 1,826 (4,217, where make signoff at commit 937661f stopped)
+     - 23 min (42 min)
+   * - 3
+     - 174
+     - 18 min
+   * - 4
+     - 64
+     - 11 min
+   * - 5 to 9
+     - 8
+     - 57 min
+   * - 10 to 63
+     - 2
+     - 23 min, with the router's start
+
+As in the bank, the fourth iteration (iteration 3) is the one that takes
+the count down by an order of magnitude. The report after iteration 15
+held 7 violations, all M3 spacing between a VSS shape and a signal net
+under an M7 strap (x 4.3, 26, 36.8, 166.2 and 436.5 um); the four nets of
+them that were traced (``net18017``, ``net18044``, ``net18073`` and
+``net18138``) are branches of the scan enable, each driven by a BUFx16f
+repeater of the electrical repair. The last two violations are on
+``net18138`` (east region) and ``net18044`` (west region). The hold ECO stage now drops the
+wires of every net that the detailed route's report names, beside the nets
+of its own changes, so that its route draws them afresh.
+
+Extracted after detailed routing, the top had setup -32.8 ps at SS
+(TNS -124 ps; the merge's ``winner_slot`` registers, -32.8 to -8.2 ps, and
+``u_write_rotator.write_data[394]``, -6.3 ps) and hold -13.5 ps at FF
+(16 endpoints, TNS -21.5 ps, worst ``u_merge.merge_slot[21]``, a scan
+input).
+
+The hold ECO stage (``make eco-top``) was then run on that routed database
+on 14 threads. Its repair found 16 hold endpoints at FF and inserted 18
+buffers; it dropped the wires of the nets on them and of the two nets left
+in violation. Its route then stopped in the second iteration with
+``[ERROR DRT-1231] Pin g_ingress\[6\].u_ingress.stage_data\[2\]$_SDFF_PN0_/D
+does not have access point`` (and the same for a scan-enable pin in
+``g_ingress[0]``), on nets that the ECO had not touched, after its first
+two iterations had left 1,129 and 1,015 violations (502 M1 and 511 M2
+spacing after the first), against 162 in the bank's ECO, which cleared them
+in its fourth iteration. The stage takes the fill out and puts it back
+whole; whether those spacing violations come from the refilled rows has not
+been checked. The stage produced no
+database; the top's final views therefore still come from the detailed
+route (``flow/route.mk``), and the ECO stays a stage of its own.
+
+The final views from the detailed route: setup -32.8 ps at SS (TNS
+-124 ps), hold -13.5 ps at FF (TNS -21.5 ps) and -1.8 ps at SS,
+35,839 cells, 6,272.2 um2, wire length 782,498 um. The routed picture
+``runs/sbs_route.png`` is drawn from this run's GDS, and
+``runs/sbs_place_density.png`` shows its placement. Streaming that GDS
+showed that the partition's LEF is found when the bank views are named by
+an absolute path, and the mirrored south-row partitions then land in their
+places; ``scripts/place_gds_blocks.py`` now accepts an instance whose box
+already starts at its DEF location, where it stopped before.

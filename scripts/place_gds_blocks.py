@@ -1,8 +1,11 @@
 # Block placement in the streamed layout
 
-# The DEF streamer flips a mirrored block about its origin without moving it
-# back by its height, so a south-row partition (FS) lands below its place.
-# Each block instance is moved so that its box starts at the DEF location.
+# In make signoff, where the technology file names the partition's LEF by a
+# relative path, the DEF streamer flipped a mirrored block about its origin
+# without moving it back by its height, so a south-row partition (FS) landed
+# below its place; with the LEF named by an absolute path it landed in place.
+# Each block instance is moved, where needed, so that its box starts at the
+# DEF location.
 import re
 import sys
 
@@ -38,13 +41,18 @@ for instance in list(top.each_inst()):
     master = instance.cell.name
     if master not in blocks:
         continue
+    # An instance whose lower left corner already stands at a DEF location
+    # is in place: the streamer read the partition's LEF and mirrored it
+    # about its own outline. Otherwise its origin names the DEF location.
+    box = instance.dbbox()
     origin = instance.dcplx_trans.disp
-    key = (master, round(origin.x * units), round(origin.y * units))
+    key = (master, round(box.left * units), round(box.bottom * units))
+    if key not in locations:
+        key = (master, round(origin.x * units), round(origin.y * units))
     if key not in locations:
         sys.exit(f"gds: {master} at {origin} has no DEF location")
     name, orientation = locations.pop(key)
     found += 1
-    box = instance.dbbox()
     shift = db.DVector(key[1] / units - box.left, key[2] / units - box.bottom)
     if shift.length() > 0.5 / units:
         instance.transform(db.DTrans(shift))

@@ -10,24 +10,28 @@ design is one top level (`sbs`) and eight placements of one hardened bank
 partition (`sbs_bank`), each bank with two `fakeregfile_128x64` SRAMs and
 eight oldest-first selection trees.
 
-![Placed top level: eight partitions in two rows, link logic in the west and east regions](runs/sbs_place.png)
+![Routed top level: eight partitions in two rows, link logic in the west and east regions](runs/sbs_route.png)
 
 The design is **not signed off**. Both levels are synthesized at full size
 and placed on the designed floorplan. `make signoff` rebuilt both levels
 from a clean checkout to GDS at commit 937661f and ran every check
 (`runs/make_signoff.rst`): the bank passes its whole sign-off run (SIGNOFF
-PASS), and the top, whose router stops after three iterations and which has
-had no hold ECO, ends SIGNOFF OPEN with every miss in `signoff/pending`;
-the result of `make signoff` is OPEN. The top's clock trunk came after
-that run and has been taken to global route only (`runs/sbs_route.rst`).
+PASS), and the top, whose router was stopped after three iterations and
+which had no hold ECO, ends SIGNOFF OPEN with every miss in
+`signoff/pending`; the result of `make signoff` is OPEN. The flow has
+changed since: the top runs on a clock trunk, is placed at a target density
+of 0.35 and routed without an iteration cap. Run stage by stage from that
+run's database, that flow routed the top to 2 violations and ended at
+setup -32.8 ps at SS and hold -13.5 ps at FF (`runs/sbs_route.rst`); its
+hold ECO stopped in the router, and no `make signoff` has run it yet.
 Only a SIGNOFF PASS at both levels signs the design off.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 941 ps | bank routed, extracted: +19.3 ps setup; top routed, extracted: -57.6 ps (16 endpoints); flat: -57.6 ps; top on the clock trunk at global route: -34.4 ps (an estimate) | `make signoff` at commit 937661f, `runs/make_signoff.rst`; flow of commit 21fd0ac, `runs/sbs_route.rst` |
-| hold at SS and FF | met | bank +4.1 ps at FF, +21.5 ps at SS; top routed, no hold ECO: -19.5 ps at FF (40 endpoints), -17.8 ps at SS; flat bank-to-top -11.5 ps at FF; top on the clock trunk at global route: +9.1 ps at FF (an estimate) | `make signoff` at commit 937661f; flow of commit 21fd0ac, `runs/sbs_route.rst` |
+| core clock at SS (0.63 V, 100 C) | 941 ps | bank routed, extracted: +19.3 ps setup; top routed, extracted: -57.6 ps (16 endpoints); flat: -57.6 ps; top on the clock trunk at global route: -34.4 ps (an estimate); top placed at density 0.35 and routed without a cap, final views: -32.8 ps | `make signoff` at commit 937661f, `runs/make_signoff.rst`; flow of commit 21fd0ac and the stage-by-stage run in `runs/sbs_route.rst` |
+| hold at SS and FF | met | bank +4.1 ps at FF, +21.5 ps at SS; top routed, no hold ECO: -19.5 ps at FF (40 endpoints), -17.8 ps at SS; flat bank-to-top -11.5 ps at FF; top on the clock trunk at global route: +9.1 ps at FF (an estimate); top placed at density 0.35 and routed without a cap, no hold ECO, final views: -13.5 ps at FF (16 endpoints) | `make signoff` at commit 937661f; flow of commit 21fd0ac and the stage-by-stage run in `runs/sbs_route.rst` |
 | throughput | 1000 cells per 1000 cycles | 1000 | bench run `workload`, commit 08174e8 |
 | idle-link latency | at most 28 cycles | 24 (10 at best) | bench run `latency`, commit 08174e8 |
 | drops behind an obeying upstream | none | none, peak occupancy 244 of 256 | bench run `hotspot`, commit 08174e8 |
@@ -39,7 +43,7 @@ Only a SIGNOFF PASS at both levels signs the design off.
 | SRAM macros | 16 | 16 | `runs/sbs_bank_place.rst` |
 | first global route of the top | no overflow | no overflow, strips at most 40.4% used | `runs/sbs_place.rst` |
 | static IR drop | 1.0% partition, 2.0% top | bank 0.78%; top 1.95%, fed over its M9 pins (estimates: 2.5 mW per SRAM, typical-only SRAM model) | `signoff run` on each level, `make signoff` at commit 937661f |
-| DRC and LVS | clean | bank clean (no marker beyond a stock block's); top: 16 metal and via rules (32,875 V6 markers of its grid's via stacks among them) and 243 shorts of its unfinished route | `make signoff` at commit 937661f |
+| DRC and LVS | clean | bank clean (no marker beyond a stock block's); top: 16 metal and via rules (32,875 V6 markers of its grid's via stacks among them) and 243 shorts of its unfinished route; top placed at density 0.35: the router left 2 violations after 64 iterations (DRC and LVS not run) | `make signoff` at commit 937661f; stage-by-stage run, `runs/sbs_route.rst` |
 
 ## RTL freeze
 
@@ -84,20 +88,32 @@ stand in `signoff/pending` with their figures.
 
 ## Open items
 
-- The top's router stops after three iterations and leaves 4,217
-  violations (west region 2,084, north strip 1,449, east region 682), so
-  its routing, DRC and LVS checks fail; its hold ECO (`make eco-top`) has
-  not produced a database. Every miss of its whole sign-off run stands in
-  `signoff/pending` with its figure (`runs/make_signoff.rst`).
+- The top's router was stopped after three iterations in `make signoff`
+  at commit 937661f and left 4,217 violations, so its routing, DRC and LVS
+  checks failed there; every miss of that sign-off run stands in
+  `signoff/pending` with its figure (`runs/make_signoff.rst`). Placed at a
+  target density of 0.35 and routed without a cap, the top came to 2
+  violations after 64 iterations in 3 hours on 14 threads: two scan-enable
+  nets stay too close to a supply via stack at the output of a BUFx16f
+  repeater under an M7 strap. That run has not been through DRC or LVS.
+- The top's hold ECO (`make eco-top`) stopped in its router with DRT-1231
+  (a pin without an access point, on a net it had not touched) and has not
+  produced a database; the top's final views still come from the detailed
+  route, with hold -13.5 ps at FF. Setup of those views is -32.8 ps at SS,
+  at the merge's `winner_slot` registers.
+- With the uncapped router and the hold ECO, `make signoff` is estimated
+  at about 6 hours from an empty build folder (the detailed route alone
+  took 3 hours), more than a working session allows for a run and its
+  record.
 - The top's grid put the V6 cuts of its M2-to-M7 via stacks 34 nm apart
   (32,875 DRC markers); the grid now spaces them 46 nm apart, which no
   sign-off run has seen yet.
-- The clock trunk (commit 21fd0ac) keeps the port registers 42.7 ps apart
-  at SS and hold at +9.1 ps at FF on global-route parasitics, against
-  144.4 ps and -41.7 ps on the stock builder's tree; it has not been
-  detail-routed or signed off. The worst setup endpoint of its global
-  route, `u_write_rotator.write_data[224]`, moved between -34.4 and
-  -75.5 ps between two runs that differ by two port buffers.
+- The clock trunk keeps the port registers 42.7 ps apart at SS on
+  global-route parasitics (144.4 ps on the stock builder's tree); no
+  sign-off run has judged it yet. The worst setup endpoint of its first
+  global route, `u_write_rotator.write_data[224]`, moved between -34.4 and
+  -75.5 ps between two runs that differ by two port buffers; at density
+  0.35 that endpoint is not among the worst.
 - Flat timing fails on the top of `make signoff` at commit 937661f
   (setup -57.6 ps at SS, hold -19.5 ps at FF, bank-to-top hold -11.5 ps).
 - The bank's hold margin at FF is 4.1 ps, less than the 4 to 6 ps that
