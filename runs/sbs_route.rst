@@ -719,3 +719,27 @@ showed that the partition's LEF is found when the bank views are named by
 an absolute path, and the mirrored south-row partitions then land in their
 places; ``scripts/place_gds_blocks.py`` now accepts an instance whose box
 already starts at its DEF location, where it stopped before.
+
+The sign-off command was run on those final views and GDS with only some
+of its checks (``signoff run signoff/sbs.toml --only
+routing,slack,clocks,electrical``, 12 cores, so no sign-off verdict):
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 92 s
+   OPEN  slack        29 of 36 items passed, 92 s
+   FAIL  clocks       16 of 17 items passed, 443 s
+   OPEN  routing      5 of 6 items passed, 445 s
+         fail rules/Metal_Spacing/M3: 2 ... VSS and net18044 at 26.109 161.484 um,
+              VSS and net18138 at 436.473 89.076 um
+
+The two FAIL lines are the pending rows of ``clocks`` and ``electrical``,
+under which nothing failed any more: the port registers on ``clk`` stood
+within 37.8 ps of their mean (limit 47.05 ps), the worst clock slew was
+40.3 ps at TT (limit 60 ps), and no pin broke a slew, capacitance or
+fanout limit. Those rows are removed. Slack: setup -32.8 ps at SS (7 of
+18,814 endpoints, ``u_merge.merge_timestamp`` to ``u_merge.winner_slot``,
+TNS -124 ps), hold -13.5 ps at FF, -7.7 ps at TT and -1.8 ps at SS (at
+most 3 endpoints, the worst into the scan input of
+``u_merge.merge_slot[21]``), the same in the shift mode; setup at TT and FF
++120.5 and +179.4 ps. DRC, LVS, IR and the rest were not run on it.

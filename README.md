@@ -22,8 +22,12 @@ which had no hold ECO, ends SIGNOFF OPEN with every miss in
 changed since: the top runs on a clock trunk, is placed at a target density
 of 0.35 and routed without an iteration cap. Run stage by stage from that
 run's database, that flow routed the top to 2 violations and ended at
-setup -32.8 ps at SS and hold -13.5 ps at FF (`runs/sbs_route.rst`); its
-hold ECO stopped in the router, and no `make signoff` has run it yet.
+setup -32.8 ps at SS and hold -13.5 ps at FF (`runs/sbs_route.rst`). The
+sign-off command, run on it with only its routing, slack, clock and
+electrical checks, passed the clock and electrical checks (port registers
+within 37.8 ps of their mean, clock slew at most 40.3 ps) and found the 2
+router violations and the slack misses. Its hold ECO stopped in the
+router, and no `make signoff` has run this flow yet.
 Only a SIGNOFF PASS at both levels signs the design off.
 
 ## Targets and results
