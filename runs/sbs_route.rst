@@ -743,3 +743,15 @@ TNS -124 ps), hold -13.5 ps at FF, -7.7 ps at TT and -1.8 ps at SS (at
 most 3 endpoints, the worst into the scan input of
 ``u_merge.merge_slot[21]``), the same in the shift mode; setup at TT and FF
 +120.5 and +179.4 ps. DRC, LVS, IR and the rest were not run on it.
+
+The worst setup path of that run was read in the sign-off's report
+(``timing/func/SS/setup.rpt``): from ``u_merge.merge_timestamp[39]`` to
+``u_merge.winner_slot[6]``, 827 ps of logic and wire against a cycle of
+941 ps, with the capture clock 94.7 ps earlier than the launch clock. The
+launch register hangs on the tap of the east region's north half
+(``clktap_east_north``, clock pin at 524.4 ps at SS), the capture register
+on the tap of its south half (``clktap_east_south``, 429.7 ps). The merge's
+registers are held in rows at mid height east of the partitions, so the
+border between the two halves of the east region runs through them, and
+the merge's own compare loop then pays the difference between the two
+halves' trees. Not yet changed.
