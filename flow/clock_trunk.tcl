@@ -17,7 +17,10 @@
 # channel between the rows, the channels between the columns and the west and
 # east regions, by the shortest way on those lines, with a repeater at every
 # branch and at most TRUNK_STEP um apart. The tree builder then builds a tree
-# below each tap alone, inside its region.
+# below each tap alone, inside its region. The registers named by TRUNK_GROUP
+# form a region of their own wherever they stand: the merge's rows lie on the
+# border between the east region's halves, and with a tap in each half its
+# compare loop paid 94.7 ps of skew at sign-off.
 
 # Centre lines and regions from the partitions' places
 proc trunk_geometry {} {
@@ -238,6 +241,12 @@ proc build_trunk {clock_net} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
+    # The registers of one tight loop share a tap of their own, wherever the
+    # border between two regions runs through them
+    if {[info exists ::env(TRUNK_GROUP)] && [string match $::env(TRUNK_GROUP) [[$iterm getInst] getName]]} {
+      dict lappend sinks_of group $iterm
+      continue
+    }
     dict lappend sinks_of [trunk_region_of $regions $x $y] $iterm
   }
 

@@ -114,9 +114,11 @@ TOP_FAST_VIEW := $(TOP_BANK_VIEWS)/sbs_bank_FF.lib
 # HOLD_CELLS are the kit's hold cells, which the hold repairs may use beside
 # buffers; PORT_BUFFER is the buffer that each input port gets. TRUNK_BUFFER
 # drives the clock trunk (clock_trunk.tcl), with a repeater at most
-# TRUNK_STEP um apart.
+# TRUNK_STEP um apart; the registers that match TRUNK_GROUP (the merge's,
+# whose rows straddle the border between the east region's halves) share a
+# tap of their own.
 top_cts := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 CLOCK_WIRE_LAYER=M5 \
-  TRUNK_BUFFER=BUFx12_ASAP7_75t_L TRUNK_STEP=100 \
+  TRUNK_BUFFER=BUFx12_ASAP7_75t_L TRUNK_STEP=100 TRUNK_GROUP=u_merge.* \
   CLOCK_ROOT_BUFFER=BUFx12_ASAP7_75t_L CLOCK_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
   DELAY_BUFFER=BUFx4_ASAP7_75t_L DELAY_STEP=15 TARGET_PERCENTILE=95 BALANCE_ROUNDS=4 LEAF_ARRIVAL=arrival_min_rise \
   BALANCE_PARASITICS=-placement \

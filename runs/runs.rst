@@ -318,6 +318,15 @@ is named in the last column.
      - 2
      - 6,272.2
      - ``sbs_route.rst``
+   * - sbs
+     - global route, density 0.35, the merge's registers on a tap of their own
+     - -10.1
+     - -15
+     - +10.0
+     - 0
+     - -
+     - 6,265.1
+     - ``sbs_route.rst``
 
 The placement entry checks, seen failing on purpose, are recorded in
 ``place_entry_checks.rst``.

@@ -755,3 +755,14 @@ registers are held in rows at mid height east of the partitions, so the
 border between the two halves of the east region runs through them, and
 the merge's own compare loop then pays the difference between the two
 halves' trees. Not yet changed.
+
+The tree stage now gives the merge's 191 registers a tap of their own
+(``TRUNK_GROUP=u_merge.*``). Run from the placed database of the
+density-0.35 run through the tree and global route on 1 thread
+(``ROUTE_CPUS=14``; the run above used 4), the merge's clock pins at the
+end of the tree stage, on placement parasitics at SS, spread over 4.9 ps
+(588.1 to 593.0 ps) against 48.4 ps (555.5 to 603.9 ps) in the run with
+the two taps, and the global route ended at setup -10.1 ps at SS (TNS
+-14.6 ps, worst ``u_write_rotator.write_data[197]``) against -21.9 ps
+(TNS -72.2 ps), hold +10.0 ps at FF in both. It has not been routed in
+detail yet.

@@ -104,7 +104,10 @@ stand in `signoff/pending` with their figures.
   (a pin without an access point, on a net it had not touched) and has not
   produced a database; the top's final views still come from the detailed
   route, with hold -13.5 ps at FF. Setup of those views is -32.8 ps at SS,
-  at the merge's `winner_slot` registers.
+  at the merge's `winner_slot` registers, whose compare loop ran between
+  two clock taps; the tree stage now gives the merge's registers one tap
+  (setup -10.1 ps at SS at global route), which has not been routed in
+  detail yet.
 - With the uncapped router and the hold ECO, `make signoff` is estimated
   at about 6 hours from an empty build folder (the detailed route alone
   took 3 hours), more than a working session allows for a run and its
