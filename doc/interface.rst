@@ -159,6 +159,45 @@ On ``egress_valid[j]`` each cell is 8 consecutive beats. The element
 starts a cell on link j only while ``egress_fill[j]`` was below 15 when the
 cell was taken, and a taken cell starts within 8 cycles.
 
+Order on an egress link
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each egress link sends its cells in rank order, within the window and the
+age bound of the specification's *Ordering guarantee*. In the frozen
+revision the older cell ranks ahead. In the service-class revision a cell
+with priority bit 1 (class 1) ranks ahead of every cell with priority bit 0
+(class 0), whatever their timestamps, and within a class the older cell
+ranks ahead. The revision changes no port or register, so ``ID`` reads the
+same in both revisions.
+
+.. list-table:: Service-class revision, one egress link
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a class-1 and a class-0 cell both waiting
+     - the class-1 cell leaves first
+   * - a class-1 cell arrives while a class-0 cell is already chosen by the
+       merge or held by the scheduler
+     - the class-0 cell leaves first, since the scheduler starts a held cell
+       within 8 cycles
+   * - a cell of either class arrives while no cell is queued or held for
+       the link and ``egress_fill[j]`` is below 15
+     - it takes the idle-link bypass and leaves ahead of every cell that
+       arrives after it, whatever their class
+   * - ``egress_fill[j]`` at 15
+     - no cell of either class is taken, though a cell taken before the
+       stop still starts, and when the level falls every waiting class-1
+       cell leaves before any class-0 cell
+
+The element looks at ``egress_fill[j]`` once per cell time, in the cycle
+that the specification's *Selection* gives. A stop of n cycles therefore
+delays a waiting cell by up to ceil(n / 8) cell times, and even a 1-cycle
+stop can cost a whole cell time. A waiting class-0 cell also waits for the
+class-1 cells that arrive for the link during the stop. Both classes share
+the buffer and the fill level, so class-0 cells held back by class 1 raise
+``ingress_fill`` on every ingress link and slow class-1 arrivals as well.
+
 Registers
 ---------
 
@@ -279,7 +318,8 @@ Requests that meet
    * - two headers for one egress link in one cycle
      - cannot happen: dispatch handles one header per cycle
    * - two cells with equal timestamps for one egress link
-     - they leave in either order
+     - they leave in either order, except that in the service-class
+       revision a class-1 cell leaves ahead of a class-0 cell
 
 Bank partition ports
 --------------------
@@ -339,6 +379,10 @@ Bank timing, in cycles after the value is on the port:
    * - clear
      - for an owned slot, the entry is ineligible from cycle 2
    * - candidate
-     - the candidate outputs in cycle 2 give the oldest slot for
+     - the candidate outputs in cycle 2 give the first-ranked slot for
        ``candidate_link`` among the entries eligible in cycle -1 and
-       later; ``candidate_slot`` is the full slot number
+       later, and ``candidate_slot`` is the full slot number. That is the
+       oldest slot in the frozen revision. In the service-class revision it
+       is the oldest class-1 slot when there is one, else the oldest
+       class-0 slot. When no slot ranks ahead of all the others, the tree's
+       knock-out in the specification's *Selection* decides.

@@ -7,7 +7,9 @@ edge and eight egress links leave on the east edge, each 64 bits wide at
 1.0625 GHz (941 ps). A cell is 8 beats (64 bytes). Every cell is stored in
 one shared buffer of 256 slots, spread over eight bank partitions, and
 leaves on the least-loaded egress link that the route table allows for its
-destination, oldest cell first on each link. The scheme follows
+destination. In the frozen revision each link sends the oldest cell first.
+In the service-class revision it sends priority-1 cells ahead of
+priority-0 cells, oldest first within a priority. The scheme follows
 *A High Speed VLSI Architecture for Scaleable ATM Switches*, sections 3
 and 4.
 
@@ -36,8 +38,9 @@ forwarded unchanged, header bits included.
      - index into the route table
    * - priority
      - [24]
-     - stored and carried with the cell; not used for ordering in this
-       release
+     - service class, stored and carried with the cell; ignored for
+       ordering in the frozen revision, class 1 first in the service-class
+       revision
 
 Normal operation
 ----------------
@@ -74,11 +77,11 @@ A cell passes these units in order.
    * - bank partition (x8)
      - ``sbs_bank``
      - Bank b stores beat b of every slot in SRAM. It also holds the headers
-       of its own slots and one oldest-first selection tree per egress link.
+       of its own slots and one selection tree per egress link.
    * - merge
      - top, east
      - Each cycle asks every bank for one link's candidate, picks the
-       oldest of eight and clears the winner's slot in its bank.
+       first-ranked of eight and clears the winner's slot in its bank.
    * - egress scheduler (x8)
      - top, east
      - Holds at most one cell of its link and starts it at the link's read
@@ -249,11 +252,44 @@ Selection
 
 Each bank holds, for each of its S slots, an eligible flag, the
 timestamp, the egress link and the priority bit. For each egress link it
-computes, through a pipelined tree, the oldest eligible slot for that link.
-Timestamp a is older than b when (b - a) mod 4096 lies in 1 to 2047. On
-equal timestamps the lower local slot index wins in a bank, and the lower
-bank index wins in the merge. Seen from the ports, cells with equal
-timestamps may leave in either order.
+computes, through a pipelined tree, the first-ranked eligible slot for that
+link, and the merge picks the first-ranked of the eight bank candidates. In
+the frozen revision the older cell ranks ahead. The service-class revision
+ranks the class first (see `Service classes`_). Timestamp a is older than
+b when (b - a) mod 4096 lies in 1 to 2047.
+
+A tree reduces groups of four nodes in three register stages: the leaf
+groups (local slots 4g to 4g + 3), stage 1, and a last group that takes the
+stage 2 nodes of ``candidate_link``. A node is valid when it carries an
+eligible slot for the link. In a group, nodes 0 and 1 and nodes 2 and 3
+are compared first, and the two winners next. In every compare the higher
+node wins only when it is valid and either the lower node is not valid or
+the higher node ranks strictly ahead of it. The merge compares every pair
+of its eight candidates. A lower bank goes before a higher bank unless the
+higher one ranks strictly ahead, and the merge takes the candidate that
+goes before every other valid candidate. When neither of two cells ranks
+ahead of the other, the lower local slot therefore wins a compare in a bank
+and the lower bank wins in the merge. Seen from the ports, cells of one
+class with equal timestamps may leave in either order.
+
+Timestamps 2048 or more ticks apart can leave no cell that ranks ahead of
+all the others. For example, timestamps 0, 1400 and 2800 are each older
+than the next in a ring. This lies outside the ordering guarantee, and the
+element keeps the link moving as follows.
+
+* A tree always gives a candidate, because every compare has a result by
+  the rule above. The candidate is the winner of this knock-out, which
+  depends on the slot positions. With the three timestamps above in local
+  slots 0, 1 and 2, the bank offers slot 2.
+* When no candidate goes before every other, the merge takes the lowest
+  valid bank. In the service-class revision it takes the lowest valid bank
+  among the class-1 candidates when there is one.
+
+In the service-class revision a class-1 node ranks ahead of a class-0 node
+in every compare, whatever the timestamps. A tree therefore offers a
+class-1 slot whenever the bank holds an eligible class-1 entry for the
+link, and its knock-out acts as if the class-0 entries were not eligible.
+Class 1 still leaves first in these cases.
 
 In the cycle with phase j + 5 the merge compares the eight candidates for
 link j. The winner is taken only when egress scheduler j requests a cell,
@@ -262,6 +298,71 @@ is below 15 in phase j + 5 (the port value of phase j + 4). A taken
 winner is sent on the clear bus in phase j + 6, so its bank makes the slot
 ineligible in phase j. Scheduler j holds it in phase j + 7 and issues its
 read in phase j.
+
+Service classes
+~~~~~~~~~~~~~~~
+
+The service-class revision of the element is an ECO on the frozen routed
+databases, with the same outline, pins and ports. On each egress link a cell
+with priority 1 (class 1) ranks ahead of every cell with priority 0
+(class 0), and within a class the older cell ranks ahead. On equal class
+and timestamp the ties are broken as in the frozen revision. A statement in
+this specification holds for both revisions unless it names one. The order
+that you see on each egress link is given in *Embayment-SBS interface*.
+
+The priority bit already travels with every cell. Dispatch sends it on
+``header_priority``, each bank stores it with the slot, and the tree carries
+it to ``candidate_priority``, which the frozen top leaves open. Only the bank
+trees and the merge change.
+
+.. list-table:: Units in the service-class revision
+   :header-rows: 1
+
+   * - unit
+     - change
+   * - bank selection trees (one master, so all eight instances)
+     - Every pair compare ranks class first, then age. The knock-out, and
+       its result when no slot ranks ahead of all the others, follow from
+       the compares and need no change of their own.
+   * - merge
+     - Registers ``candidate_priority`` of each bank beside its timestamp
+       and ranks class first, then age. Its fallback takes the lowest valid
+       class-1 candidate when there is one, through a mask of the valid
+       class-1 banks ahead of the existing lowest-bank encoder.
+   * - dispatch and idle-link bypass
+     - None. The link choice depends on load alone, and a cell takes the
+       bypass only when no cell of either class is queued or held for the
+       link, so a bypass cell cannot pass a waiting cell.
+   * - egress scheduler
+     - None. It takes a cell only while the link is not stopped and starts
+       it at the next read phase, so a cell that it holds delays a later
+       class-1 cell by at most one cell time and does not wait out a stop.
+   * - clear bus and slot table
+     - None. The clear carries the winner's slot whatever its class, and
+       the priority is written with the header.
+   * - flow control and free map
+     - None. The fill level counts the slots of both classes, and the
+       reserve follows from the round trip, not from which cell leaves
+       next.
+   * - read path and rotators
+     - None.
+
+The change is small in function but not in cells. A bank has 145 pair
+compares at 32 slots (48 at the leaves, shared by the eight links, 96 in
+stage 1 and one after stage 2), and the merge has 28. Each compare gains a
+gate, and the merge's fallback gains about 20 cells. The spare groups hold
+12 cells each, none of them a flip-flop or a majority gate, which gives 96
+per bank and 48 at the top. The ECO must therefore place new cells beside
+the trees and the merge. At the top it adds eight flip-flops, which join
+scan chain 2, and eight nets from the banks' ``candidate_priority`` pins to
+them. Like the other candidate bits, these nets carry only wire and
+repeaters for a whole cycle.
+
+In the service-class revision the reference model follows the same rules.
+Its bank candidate and its merge rank the priority first and the age within
+a priority, keep the lower slot or bank when neither of two entries ranks
+strictly ahead, and give the tree's knock-out and the merge's class-1
+fallback when no entry ranks ahead of all the others.
 
 Egress scheduler
 ~~~~~~~~~~~~~~~~
@@ -273,10 +374,6 @@ fill level, and it returns the slot to the free map in that cycle.
 Because a bypass needs ``queued[l]`` = 0 and a winner needs a cell in a
 tree, a bypass cell and a merge winner never reach one scheduler in the
 same cycle.
-
-If timestamps 2048 or more ticks apart leave no candidate older than all
-the others, the merge takes the lowest valid bank, so the link keeps
-moving. This lies outside the ordering guarantee.
 
 Egress links
 ~~~~~~~~~~~~
@@ -308,19 +405,197 @@ Ordering guarantee
 
 For each egress link, a cell whose beat 0 was on ``ingress_data`` at least
 24 cycles before another cell's beat 0 reached ``egress_data`` on the same
-link, and which is older than that cell, has left first. Cells of one flow
-(one ingress link and destination, with increasing timestamps) that leave
-on the same egress link leave in timestamp order. The fabric keeps every
-cell younger than 2048 ticks (its own age discard), because the 12-bit
-timestamp cannot order cells that are 2048 or more ticks apart.
+link, and which ranks ahead of that cell, has left first. In the frozen
+revision the older cell ranks ahead. In the service-class revision the cell
+of the higher class ranks ahead, and within a class the older one. Cells of
+one flow (one ingress link, destination and class, with increasing
+timestamps) that leave on the same egress link leave in timestamp order.
+The fabric keeps every cell younger than 2048 ticks (its own age discard),
+because the 12-bit timestamp cannot order cells that are 2048 or more ticks
+apart.
 
-The bound holds up to the cycle in which a cell leaves this element. The
-element has no aging logic, and a cell that is still here 2048 ticks after
-fabric entry can leave after a younger cell of its flow. Queueing here
-adds at most 256 cell times while the egress link runs, so a cell that
-arrives at age A keeps its order when the stops of its egress link
-(``egress_fill`` at 15) add up to no more than 1792 - A ticks while it
-waits. The fabric must hold its stops within that bound.
+Wait in the element
+^^^^^^^^^^^^^^^^^^^
+
+The age bound must also hold while a cell waits here, because the element
+has no aging logic. A cell that is still in the trees 2048 ticks after
+fabric entry can leave after a younger cell of its flow. Two figures set
+the wait of a cell C with timestamp t on egress link j.
+
+* A is the largest age at which dispatch here gives a slot to a cell of
+  C's class (to any cell in the frozen revision). It includes the waits in
+  the upstream elements.
+* P is the number of cell times that link j loses to stops while C waits.
+  A cell time is lost when ``egress_fill[j]`` is 15 in the cycle with phase
+  j + 4, which is the value that the scheduler's request to the merge uses.
+
+P counts lost cell times, not the length of the stops. A stop of n cycles
+loses up to ceil(n / 8) cell times, so even a 1-cycle stop can lose a
+whole cell time. A fabric that measures its stops in cycles must add up
+ceil(n / 8) over them.
+
+A cell that ranks ahead of C by age is at least as old as C, so it has a
+slot by tick t + A. At that tick at most 255 other cells hold slots, and
+from then on the link takes one cell in every cell time that is not lost.
+In the frozen revision, and for class 1 in the service-class revision, no
+later cell ranks ahead of C, so C is taken by age A + 256 + P.
+
+A class-0 cell also waits for the class-1 cells that arrive after tick
+t + A, and strict priority lets class 1 hold it back without limit. The
+service-class revision therefore needs a rule on the fabric. Over every
+window of T ticks, at most rho x T + sigma class-1 cells may be dispatched
+to any one egress link of this element, with rho below 1. While C waits,
+every cell that the link takes in the W ticks after t + A ranks ahead of
+C. There are W - P of them and at most 255 + rho x W + sigma, so C is
+taken by age A + (256 + sigma + P) / (1 - rho).
+
+The fabric keeps rho and sigma with its class-1 admission policers and its
+route tables. Dispatch chooses among the allowed links by load and ignores
+the class, so all class-1 cells of a destination can land on any one link
+that its route entry allows. The whole class-1 rate of a destination
+therefore counts against every link that its entry here allows. For link
+j, rho can be taken as the smaller of two sums of policed class-1 rates,
+each as a share of a link's cell times:
+
+* the rates of the fabric inputs whose cells can reach this element;
+* the rates admitted toward the destinations whose route entry here allows
+  link j.
+
+B is the sum of the policer bursts in the same sum. Let A1 be the largest
+age at which dispatch here gives a slot to a class-1 cell. The class-1
+cells dispatched in a window of T ticks then entered the fabric within
+T + A1 ticks, so sigma = B + rho x A1. Only class-1 cells are counted, so
+their own largest age is enough, and A1 is no larger than the A of
+class 0.
+
+Ages through the fabric
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A cell reaches an element with the waits of the stages before it, so A is
+not one figure for the whole fabric. Let X be the largest age at which a
+cell of a class is taken at a stage, and h the time from the winner
+register of one element to the dispatch register of the next. A cell
+reaches the first stage at age h, and each later stage at the X of the
+stage before plus h. In the frozen revision, and for class 1, X is
+A + 256 + P. For class 0, X is A + (256 + sigma + P) / (1 - rho), with
+sigma taken from the class-1 A of the same stage. X grows from stage to
+stage, so order holds through the fabric when X at the third stage is at
+most 2048 ticks for every class.
+
+The worked figures take h as 4 ticks (32 cycles). That covers the 17
+cycles from the winner register here to the dispatch register of the next
+element (7 until beat 0 is on ``egress_data`` and 10 from ``ingress_data``
+to dispatch), up to 4 cycles of repeater stations on each element, and 7
+cycles for the link between them. The first hop assumes that the fabric
+sets the timestamp when it starts the cell on its first link. A fabric
+that stamps a cell earlier must add that wait to A at the first stage.
+
+The worked choice polices class 1 to 1/32 of a link, with a burst of
+4 cells, at every fabric input, and admits class-1 flows toward every
+fabric output up to 1/32 of a link with bursts of 4 cells in all. A
+first-stage element then receives class 1 from its eight inputs only, and a
+second-stage egress link carries only the eight outputs of the third-stage
+element behind it. Every link of the first two stages therefore has rho of
+at most 1/4 and B of at most 32. A third-stage link serves one output and
+has rho of at most 1/32 and B of at most 4.
+
+With the same P at every stage, the frozen chain reaches 3h + 768 + 3P,
+that is 780 + 3P, at the third stage, which stays within 2048 for P up to
+422. In the service-class revision class 0 sets the limit, at P up to 218,
+and class 1 then stays well inside its own bound. The tables give the ages
+at these budgets, rounded to whole ticks after the chain is worked out. A
+fabric with other policing, hops or budgets per stage works the same chain
+with its own figures.
+
+.. list-table:: Frozen revision, P = 422 at every stage, ages in ticks
+   :header-rows: 1
+
+   * - stage
+     - A
+     - taken by age
+   * - 1
+     - 4
+     - 682
+   * - 2
+     - 686
+     - 1364
+   * - 3
+     - 1368
+     - 2046
+
+.. list-table:: Service-class revision, P = 218 at every stage, ages in ticks
+   :header-rows: 1
+
+   * - stage
+     - rho
+     - B
+     - class 1 A
+     - class 1 taken by age
+     - sigma
+     - class 0 A
+     - class 0 taken by age
+   * - 1
+     - 1/4
+     - 32
+     - 4
+     - 478
+     - 33
+     - 4
+     - 680
+   * - 2
+     - 1/4
+     - 32
+     - 482
+     - 956
+     - 152.5
+     - 684
+     - 1519
+   * - 3
+     - 1/32
+     - 4
+     - 960
+     - 1434
+     - 34
+     - 1523
+     - 2048
+
+Every link of the fabric must therefore lose at most 422 cell times while
+any one cell waits for it in the frozen revision, and at most 218 in the
+service-class revision.
+
+Bounding the stops
+^^^^^^^^^^^^^^^^^^
+
+The element does not enforce the budget. It neither counts lost cell times
+nor discards a cell by age, and a cell that waits longer can leave after a
+younger cell of its flow. A stop on a link means that the element behind it
+holds at least 224 cells, or that the fabric output behind a third-stage
+link has stopped. Flow control only passes such a stop upstream, and class
+0 is not policed, so a class-0 overload toward one fabric output stops the
+links toward it for as long as the overload lasts.
+
+The fabric must therefore bound the stops where they start, with the
+admission control of both classes toward each fabric output (rate limits at
+the fabric inputs, or end-to-end credit from each output). It must set that
+control so that no link loses more cell times than the budget above, and
+every fabric output must hold its own stops within the third-stage budget.
+In the service-class revision the class-0 backlog toward an output also
+grows with the class-1 load toward it, so the class-0 admission must leave
+room for the admitted class-1 rate.
+
+Outside the rule
+^^^^^^^^^^^^^^^^
+
+The case of row R12 in *Design review* lies outside the rule, with
+rho = 1 for 2,100 cell times. Class 1 alone keeps link j fully loaded for
+2,100 cell times with no stop, while a class-0 cell with timestamp 0 waits
+for that link, and a class-0 cell with timestamp 2100 for the same link
+arrives while the load lasts, early enough for the 24-cycle window of the
+guarantee. The element sends both cells and drops neither. The cell with
+timestamp 2100 ranks as the older, because (0 - 2100) mod 4096 = 1996, so
+it leaves first and the cell with timestamp 0 leaves after it. If they are
+the only class-0 cells for link j, they take the first two cell times in
+which the merge finds no class-1 candidate for the link.
 
 Budgets
 -------
@@ -392,6 +667,44 @@ Selection loop
 
 The loop has one spare cycle, so at most one repeater station may be
 added on the candidate, clear and request legs together.
+
+In the service-class revision the class bit enters the loop through
+registers that sit beside the timestamp at each stage: the slot table's
+priority flip-flops, the tree's stage 1 and stage 2 priority registers,
+the bank candidate register (``candidate_priority``) and eight new merge
+input registers, one per bank. The bank registers exist in the frozen
+netlist, where they only carry the bit along. The top has none, because
+``candidate_priority`` is left open there. At the three tree stages and in
+the merge, the compare that asks whether node a ranks ahead of node b
+becomes a three-input majority of a's priority, b's inverted priority and
+the age result. That adds one gate level after the 12-bit age compare,
+while the priority bits come straight from registers.
+
+No register is added in series, so the loop keeps its 8 cycles and its
+spare cycle, and the spare cycle stays reserved for a repeater station.
+The added level must fit into stages that are already the tightest. In the
+run *First placement of sbs_bank* the three tree stages were the three
+worst setup paths (+51.2 to +66.3 ps at SS), and in *Clock tree and
+routing of sbs_bank* the routed bank ended at +19.3 ps. In *Clock tree and
+routing of sbs* the top's worst path runs from ``merge_timestamp`` to
+``winner_slot``, with 827 ps of logic and wire in the 941 ps cycle. The
+delay of the added level was not measured, so the ECO's own timing run
+decides whether it fits. If that run fails, the fixes are tried in this
+order.
+
+1. Fold the class into the last gate of the age compare. The priority bits
+   (pa and pb) come straight from registers, so the rank of a over b can be
+   built as (pa AND NOT pb) OR ((pa XNOR pb) AND older), and the final AND
+   gate of the compare becomes an AND-OR gate instead of gaining a gate
+   after it.
+   In the merge the class bits and the top timestamp bits then only select
+   between the two 11-bit compares. This keeps every register and cycle.
+2. Spend the spare cycle on a register after the leaf compares of each
+   bank. The loop then has no spare cycle, so no repeater station can be
+   added on any of its legs. Each bank gains a stage of flip-flops, which
+   no spare group holds. The candidate then shows the slot table of one
+   cycle earlier, so the window of the ordering guarantee grows from 24 to
+   25 cycles, and the interface description changes with it.
 
 .. list-table:: Loop through the scheduler
    :header-rows: 1
