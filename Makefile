@@ -16,6 +16,8 @@ all: bench
 -include flow/flat.mk
 -include tb/netlist.mk
 -include flow/signoff.mk
+-include flow/handoff.mk
+-include eco/eco.mk
 
 # Continuous integration, as .ci/run calls it
 .PHONY: ci

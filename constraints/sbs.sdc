@@ -32,8 +32,14 @@ if {[llength $sram]} {
 # Every input, the clocks included, is taken as driven by a BUFx4. Every
 # output sees about 50 um of wire to the neighbouring element's pin buffer
 # and that buffer's input, about 10 fF.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
+
+# Leave the clock ports undriven when the flow sets ::timing_view, because
+# write_timing_model would count their driver into every arc of the view.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk apb_clk}]
+}
 
 # Budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl

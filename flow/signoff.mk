@@ -1,4 +1,4 @@
-# Sign-off runs and hand-off views
+# Sign-off runs
 
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 4
@@ -9,7 +9,7 @@ comma := ,
 signoff_dry_run := $(findstring n,$(firstword -$(MAKEFLAGS)))
 git_commit = $(shell git rev-parse --short=12 HEAD 2>/dev/null)$(if $(shell git status --porcelain --untracked-files=no 2>/dev/null),$(comma) with local changes)
 
-.PHONY: signoff signoff-bank signoff-top handoff handoff-fail
+.PHONY: signoff signoff-bank signoff-top
 
 # Run one level's sign-off
 # The verdict is the last line that the command prints. OPEN exits 0 as PASS
@@ -46,7 +46,8 @@ signoff-top: $(SYNTH_DIR)/sbs/synth.v $(PNR)/sbs/final.odb $(PNR)/sbs/sbs.gds $(
 # runs ever share a machine. The checks after the top's layout run side by
 # side on CPUs of their own: signoff-top on SIGNOFF_CPUS, flat timing on
 # FLAT_CPUS, the targets on TARGETS_CPUS and the netlist simulations, one
-# after another, on NETLIST_SIM_CPUS.
+# after another, on NETLIST_SIM_CPUS. The hand-off views of both levels are
+# written last, on LEVEL_ABSTRACT_CPUS.
 signoff_steps := \
   synth-bank:synth-bank:-:- \
   synth-top:synth-top:-:synth-bank \
@@ -59,7 +60,9 @@ signoff_steps := \
   scan-shift-bank:scan-shift-bank:layout-bank:layout-top \
   scan-shift-top:scan-shift-top:layout-top:scan-shift-bank \
   four-state-bank:four-state-bank:layout-bank:scan-shift-top \
-  four-state-top:four-state-top:layout-top:four-state-bank
+  four-state-top:four-state-top:layout-top:four-state-bank \
+  views-bank:budgets-bank:layout-bank:four-state-top \
+  views-top:abstract-routed-top:layout-top:views-bank
 signoff_step_vars_signoff-bank := SIGNOFF_CPUS=12-14 SIGNOFF_JOBS=3
 
 # The line by which each of the project's own checks reports a measured miss,
@@ -137,75 +140,6 @@ signoff:
 	echo; \
 	cat $(SIGNOFF_DIR)/summary.txt; \
 	[ $$failed -eq 0 ]
-
-# List the hand-off views as name:source
-# The functional and shift constraints source their level's common file
-# from their own folder, so all of them are copied side by side.
-HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_PNR ?= $(PNR)
-handoff_views := \
-  sbs.gds:$(HANDOFF_PNR)/sbs/sbs.gds \
-  sbs_bank.gds:$(HANDOFF_PNR)/sbs_bank/sbs_bank.gds \
-  sbs_bank.lef:$(HANDOFF_PNR)/sbs_bank/abstract_routed/sbs_bank.lef \
-  $(foreach corner,SS TT FF,sbs_bank_$(corner).lib:$(HANDOFF_PNR)/sbs_bank/abstract_routed/sbs_bank_$(corner).lib) \
-  sbs.v:$(HANDOFF_PNR)/sbs/final.v \
-  sbs_bank.v:$(HANDOFF_PNR)/sbs_bank/final.v \
-  sbs.spef:$(HANDOFF_PNR)/sbs/reports/final.spef \
-  sbs_bank.spef:$(HANDOFF_PNR)/sbs_bank/reports/final.spef \
-  $(foreach sdc,sbs_func sbs_shift sbs sbs_bank_func sbs_bank_shift sbs_bank,constraints/$(sdc).sdc:constraints/$(sdc).sdc)
-
-handoff:
-	@rm -f $(HANDOFF_DIR)/MANIFEST.txt $(foreach view,$(handoff_views),$(HANDOFF_DIR)/$(firstword $(subst :, ,$(view))))
-	@mkdir -p $(HANDOFF_DIR)/constraints
-	@echo "handoff: collecting views into $(HANDOFF_DIR)"
-
-# Copy every view, and stop if one is missing or empty
-	@missing=0; \
-	for view in $(handoff_views); do \
-	  name=$${view%%:*}; \
-	  source=$${view#*:}; \
-	  if [ -s $$source ]; then \
-	    cp $$source $(HANDOFF_DIR)/$$name; \
-	    echo "handoff: $$name from $$source"; \
-	  else \
-	    echo "handoff: MISSING $$name, no $$source"; \
-	    missing=$$((missing + 1)); \
-	  fi; \
-	done; \
-	if [ $$missing -gt 0 ]; then echo "handoff: FAIL, $$missing views missing, no manifest written"; exit 1; fi
-
-# Write the manifest
-	@commit="$(git_commit)"; \
-	[ -n "$$commit" ] || { echo "handoff: FAIL, no git commit to record"; exit 1; }; \
-	{ echo "Hand-off views of sbs and sbs_bank, commit $$commit, written by make handoff"; \
-	  echo; \
-	  printf '%-28s %12s  %s\n' file bytes sha256; \
-	  for view in $(handoff_views); do \
-	    file=$(HANDOFF_DIR)/$${view%%:*}; \
-	    printf '%-28s %12d  %s\n' $${view%%:*} $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
-	  done; } > $(HANDOFF_DIR)/MANIFEST.txt
-	@echo "handoff: $(words $(handoff_views)) views and MANIFEST.txt in $(HANDOFF_DIR)"
-
-# Show that the hand-off fails on a missing view
-HANDOFF_TEST := $(BUILD)/handoff_test
-
-handoff-fail:
-	@rm -rf $(HANDOFF_TEST)
-	@mkdir -p $(HANDOFF_TEST)
-
-# Link the views into a scratch folder, less one Liberty file
-	@cp -as $(abspath $(PNR)) $(HANDOFF_TEST)/pnr
-	@rm $(HANDOFF_TEST)/pnr/sbs_bank/abstract_routed/sbs_bank_FF.lib
-
-# Collect from there, which must fail and name the missing file
-	@[ -z "$(signoff_dry_run)" ] || exit 0; \
-	if $(MAKE) --no-print-directory handoff HANDOFF_DIR=$(HANDOFF_TEST)/views HANDOFF_PNR=$(HANDOFF_TEST)/pnr \
-	    > $(HANDOFF_TEST)/handoff.log 2>&1; then \
-	  echo "handoff-fail: the hand-off passed without sbs_bank_FF.lib"; exit 1; \
-	fi; \
-	grep -E "MISSING|FAIL" $(HANDOFF_TEST)/handoff.log; \
-	grep -q "MISSING sbs_bank_FF.lib" $(HANDOFF_TEST)/handoff.log || { echo "handoff-fail: the missing view is not named"; exit 1; }; \
-	echo "handoff-fail: the hand-off failed on the missing view, as it should"
 
 # Show that a step's verdict follows signoff/pending: a listed miss is OPEN,
 # a listed crash, a listed pass, an unlisted miss and a missing list fail

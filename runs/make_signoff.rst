@@ -75,8 +75,9 @@ at SS, hold -19.5 ps at FF (TNS -265 ps), 36,657 cells.
    * - record
      - no baseline row for the top
 
-Figures of the top's run: power 206.7 mW (177.3 mW in the SRAMs, an
-estimate on the typical-only SRAM model), static IR drop 1.95% against
+Figures of the top's run: power 206.7 mW (177.3 mW in the eight bank
+partitions, each counted with the 22.17 mW of its own run, an estimate on
+the typical-only SRAM model), static IR drop 1.95% against
 2.0%, fed over the M9 pins (an estimate), wire length 755,274 um. Flat
 timing (``runs/flat_timing.rst`` describes the script): setup -57.6 ps
 at SS, hold -19.5 ps at FF, bank-to-top hold -11.5 ps at FF, top-to-bank
