@@ -19,16 +19,50 @@ foreach inst [$block getInsts] {
   set master_before([$inst getName]) [[$inst getMaster] getName]
 }
 
-# Open the rows and the global routes
-remove_fillers
+# Open the global routes
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 global_route -start_incremental
+
+# Repair setup on the routed wires
+# The detailed route lost 11 ps against global route on the top's merge
+# compare, so the last few endpoints are mended here, ahead of hold.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # Repair hold with the scan enables free, as in the earlier stages
 set enables [get_ports {scan_en test_mode}]
 unset_case_analysis $enables
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_case_analysis 0 $enables
+
+# Take the fill out only around the new and resized cells, so that the rest
+# of the rows and the wires beside them stay as routed
+set window [expr {round($::env(FILL_WINDOW) * [$block getDbUnitsPerMicron])}]
+set boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]} {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
+      [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
+  }
+}
+set removed 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match FILLER* $master] && ![string match DECAP* $master]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach window_box $boxes {
+    lassign $window_box x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      odb::dbInst_destroy $inst
+      incr removed
+      break
+    }
+  }
+}
+puts "eco: $removed fill cells taken out around [llength $boxes] new or resized cells"
 
 # Sort cells into unchanged and new or resized
 set locked {}
@@ -98,7 +132,42 @@ global_connect
 
 # Route the dropped nets again
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-detailed_route -droute_end_iter $::env(END_ITERATION) -save_guide_updates -verbose 1 \
-  -output_drc $reports/eco_drc.rpt
+
+# Route again after each stop on a pin without access
+# On a routed database the router can stop with DRT-1231 (a pin without an
+# access point) on a net that the ECO did not touch. The nets of those pins
+# lose their wires, get new global routes and are routed with the rest in
+# the next attempt.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -droute_end_iter $::env(END_ITERATION) -save_guide_updates -verbose 1 \
+      -output_drc $reports/eco_drc.rpt
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set nets [dict create]
+  foreach {- pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: no net on pin $pin from DRT-1231"
+    }
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  if {[dict size $nets] == 0 || $attempt == $::env(ROUTE_ATTEMPTS)} {
+    error "eco: detailed route attempt $attempt failed: $message"
+  }
+  global_route -start_incremental
+  dict for {name net} $nets {
+    puts "eco: attempt $attempt stopped on DRT-1231, reroute $name"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+}
 
 write_db $::env(OUTPUT_ODB)

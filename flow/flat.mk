@@ -4,7 +4,7 @@ FLAT := $(BUILD)/flat
 FLAT_CPUS ?= 8-11
 FLAT_THREADS ?= 4
 FLAT_STA := taskset -c $(FLAT_CPUS) sta -threads $(FLAT_THREADS) -no_init -no_splash -exit
-FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
+FLAT_SESSIONS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 FLAT_BANKS := $(foreach index,0 1 2 3 4 5 6 7,u_bank_$(index))
 
 # Routed levels, or a top database for development

@@ -23,7 +23,7 @@ bank_cts := SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 CLOCK_WIRE_LAYER=M5 \
   SRAM_CLOCK_BUFFER=BUFx8_ASAP7_75t_L SETUP_MARGIN=10 HOLD_MARGIN=10
 bank_route := SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=5 HOLD_MARGIN=10
 bank_detail_route := SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 END_ITERATION=30 FILL_CELLS="$(FILL_CELLS)"
-bank_eco := SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 HOLD_MARGIN=5 END_ITERATION=30 FILL_CELLS="$(FILL_CELLS)" \
+bank_eco := SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 SETUP_MARGIN=5 HOLD_MARGIN=5 END_ITERATION=30 ROUTE_ATTEMPTS=3 FILL_WINDOW=3 FILL_CELLS="$(FILL_CELLS)" \
   SPEF=$(PNR)/sbs_bank/12_detail_route.spef ROUTE_DRC=$(PNR)/sbs_bank/reports/route_drc.rpt
 bank_finish := RCX_RULES=$(RCX_RULES) DEF=$(PNR)/sbs_bank/final.def NETLIST=$(PNR)/sbs_bank/final.v
 bank_routed_abstract := RCX_RULES=$(RCX_RULES) INPUT_ODB=$(PNR)/sbs_bank/final.odb ABSTRACT=$(BANK_ROUTED_ABSTRACT)
@@ -134,7 +134,7 @@ top_route := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 LAYER_ADJUSTMENT=0.25 SETUP_
 # the bank the fourth iteration is the one that takes the count from 600 to
 # 11.
 top_detail_route := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 END_ITERATION=64 FILL_CELLS="$(FILL_CELLS)"
-top_eco := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 HOLD_MARGIN=5 HOLD_BUFFER_PERCENT=50 HOLD_CELLS="HB*_ASAP7_75t_R" END_ITERATION=30 FILL_CELLS="$(FILL_CELLS)" \
+top_eco := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SETUP_MARGIN=5 HOLD_MARGIN=5 HOLD_BUFFER_PERCENT=50 HOLD_CELLS="HB*_ASAP7_75t_R" END_ITERATION=30 ROUTE_ATTEMPTS=3 FILL_WINDOW=3 FILL_CELLS="$(FILL_CELLS)" \
   SPEF=$(PNR)/sbs/12_detail_route.spef ROUTE_DRC=$(PNR)/sbs/reports/route_drc.rpt
 top_finish := RCX_RULES=$(RCX_RULES) DEF=$(PNR)/sbs/final.def NETLIST=$(PNR)/sbs/final.v
 
@@ -155,11 +155,13 @@ $(eval $(call route_stage,sbs,10_cts,9_place,flow/cts_top.tcl,$(top_cts),$(TOP_F
 $(eval $(call route_stage,sbs,11_global_route,10_cts,flow/route_top.tcl,$(top_route),$(TOP_FAST_VIEW)))
 $(eval $(call route_stage,sbs,12_detail_route,11_global_route,flow/detail_route.tcl,$(top_detail_route),$(TOP_FAST_VIEW)))
 $(eval $(call route_stage,sbs,13_eco,12_detail_route,flow/eco_hold_top.tcl,$(top_eco),$(TOP_FAST_VIEW) $(PNR)/sbs/12_detail_route.spef flow/eco_hold.tcl))
-# The top's final views come straight from detailed routing. The hold ECO
-# (make eco-top) is a stage of its own until its route completes: its last
-# run stopped in the router with DRT-1231, a pin without an access point
-# on a net that the ECO had not touched (runs/sbs_route.rst).
-$(eval $(call route_stage,sbs,final,12_detail_route,flow/finish.tcl,$(top_finish),$(TOP_FAST_VIEW)))
+# The top's final views are written even when the ECO's route leaves a
+# violation, which sign-off's routing check then reports, so that a whole
+# sign-off run still judges everything else. The bank stops instead.
+$(eval $(call route_stage,sbs,final,13_eco,flow/finish.tcl,$(top_finish),$(TOP_FAST_VIEW) $(PNR)/sbs/reports/eco_drc.rpt))
+$(PNR)/sbs/reports/eco_drc.rpt: $(PNR)/sbs/13_eco.odb
+	@test -f $@
+	@echo "pnr: sbs ECO route violations $$(grep -c 'violation type' $@)"
 
 # Stream the top with the partition's layout as a cell of its own
 $(PNR)/sbs/sbs.gds: $(PNR)/sbs/final.odb $(PNR)/sbs_bank/sbs_bank.gds scripts/place_gds_blocks.py

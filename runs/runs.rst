@@ -327,6 +327,33 @@ is named in the last column.
      - -
      - 6,265.1
      - ``sbs_route.rst``
+   * - sbs
+     - detailed route of the row above, killed by the out-of-memory killer in iteration 7 with 16 violations left
+     - -
+     - -
+     - -
+     - -
+     - 16
+     - -
+     - ``sbs_route.rst``
+   * - sbs_bank
+     - routed database read back with no change, router iterations 0 and 1
+     - -
+     - -
+     - -
+     - -
+     - 162
+     - -
+     - ``sbs_route.rst``
+   * - sbs_bank
+     - hold ECO with setup repair, local fill and the access-point retry
+     - +19.4
+     - 0
+     - +6.3
+     - -
+     - 0
+     - 2,775.0
+     - ``sbs_route.rst``
 
 The placement entry checks, seen failing on purpose, are recorded in
 ``place_entry_checks.rst``.

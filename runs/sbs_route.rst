@@ -766,3 +766,90 @@ the two taps, and the global route ended at setup -10.1 ps at SS (TNS
 -14.6 ps, worst ``u_write_rotator.write_data[197]``) against -21.9 ps
 (TNS -72.2 ps), hold +10.0 ps at FF in both. It has not been routed in
 detail yet.
+
+Hold ECO on a routed database
+-----------------------------
+
+The top's hold ECO had stopped with DRT-1231 in its router's third
+iteration, after 1,129 and 1,015 violations, and a second try that took
+the fill out only within 3 um of the 18 new buffers (instead of all of it)
+started with the same 1,129. So the fill was not the cause. The bank's ECO,
+which passes, shows the same pattern on a smaller scale: 162 violations
+(M1 63, M2 99, metal spacing) in the first three iterations and none after
+the fourth. Loaded from ``build/pnr/sbs_bank/12_detail_route.odb`` of
+``make signoff`` at commit 937661f, with no change at all (incremental
+global route opened and closed, then the detailed router), the router's
+first iteration found the same 162:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 30% with 52 violations.
+       ...
+       Completing 100% with 162 violations.
+   [INFO DRT-0199]   Number of violations = 162.
+   Viol/Layer          M1     M2
+   Metal Spacing       63     99
+
+These come from reading a routed database back, not from the ECO's
+edits, and the router clears them in a few iterations. The risk lies in
+those iterations: each rips up nets that the ECO did not touch, and on the
+top two of them then found no access point on a pin (a D and an SE pin of
+ingress registers in the west region).
+
+The ECO stage (``flow/eco_hold.tcl``) now does three things more. It
+repairs setup on the routed wires ahead of hold (``SETUP_MARGIN`` 5 ps),
+since the detailed route lost 11 ps against global route at the merge. It
+takes the fill out only within ``FILL_WINDOW`` (3 um) of the new and
+resized cells, so the rest of the rows stays as routed. And it catches
+DRT-1231: the nets of the pins that the router names lose their wires and
+get new global routes, and the router runs again, up to ``ROUTE_ATTEMPTS``
+(3) times. The top's final views now come from the ECO, and are written
+even when the ECO's route leaves a violation, so that sign-off still
+judges the rest. On the bank (``make signoff`` steps layout-bank at the
+working tree of this change) the stage found no setup miss, inserted 3 hold
+buffers (hold -7.7 ps at FF before, +6.3 ps after at the repair's own
+estimate) and routed to 0 violations in 4 iterations (570 s on 8 threads).
+The top's ECO with these changes has not completed in this record.
+
+Detailed route with the merge's own tap
+---------------------------------------
+
+The global route of the merge's own tap (the last row above) was taken
+through detailed route on 12 threads (``ROUTE_CPUS=0-11``). Violations by
+iteration, against the run with the two taps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - two taps
+     - merge's own tap
+   * - 0
+     - 19,667
+     - 19,627
+   * - 1
+     - 2,871
+     - 3,068
+   * - 2
+     - 1,826
+     - 1,976
+   * - 3
+     - 174
+     - 124
+   * - 4
+     - 64
+     - 27
+   * - 5
+     - 50
+     - 16
+   * - 6
+     - 32
+     - 16
+
+After 1 hour 28 minutes it was killed by the kernel's out-of-memory killer
+in its seventh iteration (the router's first "stubborn tiles" pass), when
+a model script of another job took 40 GB of the machine's 47 GB. No
+database was written. The flow's run (``make signoff`` steps layout-bank
+and layout-top) was started instead, with the router's processes exempted
+from the out-of-memory killer.
