@@ -84,6 +84,53 @@ top does, from vectors that the reference model generates, and checks
 of the bank and catch 29 of 30 mutants and 19 of 20 control mutants. Its
 workload run gives the partition's power.
 
+Service-class revision
+----------------------
+
+The service-class revision is verified on a patched copy of the sources
+(``make eco-src``), which applies ``eco/rtl.patch``, ``eco/model.patch``
+and ``eco/bench.patch`` to the frozen RTL, model and testbenches. The
+bench patch was written from the specification's *Service classes* and
+*Wait in the element* sections, not from the RTL patch. In the patched
+benches every run checks class 1 ahead of class 0 on each link and age
+order within a class over the 24-cycle window, with a flow defined per
+class, and the random and workload traffic carries both classes. The
+bank's vectors come from the patched model, which ranks class first, then
+age, and reproduces the trees' knock-out. ``make eco-bench`` runs both
+benches on the copy, and ``signoff/sbs_bank_eco.toml`` and
+``signoff/sbs_eco.toml`` run them for the sign-off's bench, coverage and
+mutant checks. Each bench keeps at most twelve runs: the frozen runs and
+one new run each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``classes`` (top)
+     - batches of one class with timestamps 0, 1365 and 2730, where no
+       candidate ranks ahead and the merge falls back to the lowest
+       class-1 bank; 14 mixed batches across banks and across the
+       timestamp wrap, in the model's exact order; a class-1 cell arriving
+       into a draining class-0 queue at 16 consecutive offsets; and the
+       case of design review row R12, in which 2,140 class-1 cells keep
+       link 5 busy while a class-0 cell with timestamp 0 waits, and the
+       class-0 cell with timestamp 2100 leaves before it, as the
+       specification states
+   * - ``classes`` (bank)
+     - every compare position with class and age disagreeing, one class
+       alone, equal timestamps, the specification's tree examples, and the
+       long wait inside one bank
+   * - ``workload`` (top)
+     - as frozen, with random classes; its figures are given per class
+   * - ``stop`` and ``wrap`` (top)
+     - the waiting cells leave in class-then-age order after the stop, and
+       the wrap batches carry both classes
+
+The class runs fail on the frozen RTL, which shows that they can fail:
+every part of the top's ``classes`` run and every bank run report a
+class-1 candidate missing or a class-0 cell ahead of a class-1 cell.
+
 Assertions
 ----------
 
@@ -313,6 +360,10 @@ What is not checked
   and only the route probes with empty queues check it exactly.
 * ``apb_pready`` during an APB reset, and whether an abandoned write
   landed (both outcomes are accepted, as the specification allows).
-* Priority ordering, which is not part of this release.
+* Priority ordering in the frozen revision, which ignores the class. The
+  service-class revision's benches check it.
+* In the service-class revision, a merge with candidates exactly 2,048
+  ticks apart at the top's ports, which only the model decides, and gate
+  level simulation of the patched netlists, which do not exist yet.
 * Cells that are still in the element 2,048 ticks after fabric entry,
   which lie outside the ordering guarantee (row R12 of the design review).

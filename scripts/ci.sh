@@ -51,6 +51,13 @@ top_early() {
   step sbs-early signoff run signoff/sbs.toml --early build/synth/sbs/synth.v -j 4 --out "$out/sbs-early"
 }
 
+# Function of the service-class ECO at both levels, on the patched sources
+eco_function() {
+  step eco-sources make eco-src &&
+  step sbs_bank_eco-function signoff run signoff/sbs_bank_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/sbs_bank_eco-function" &&
+  step sbs_eco-function signoff run signoff/sbs_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/sbs_eco-function"
+}
+
 echo "ci: starting with $threads threads"
 bank_function > "$out/group1.txt" &
 first=$!
@@ -58,13 +65,15 @@ top_function > "$out/group2.txt" &
 second=$!
 ( bank_flow && top_early ) > "$out/group3.txt" &
 third=$!
-wait $first $second $third
+eco_function > "$out/group4.txt" &
+fourth=$!
+wait $first $second $third $fourth
 
 # Collect the verdicts
-cat "$out"/group1.txt "$out"/group2.txt "$out"/group3.txt
+cat "$out"/group1.txt "$out"/group2.txt "$out"/group3.txt "$out"/group4.txt
 passed=$(cat "$out"/group*.txt | grep -c '^ci: PASS' || true)
 failed=$(cat "$out"/group*.txt | grep -c '^ci: FAIL' || true)
-expected=9
+expected=12
 if [ $((passed + failed)) -ne $expected ]; then
   failed=$((expected - passed))
   echo "ci: $((expected - passed)) steps did not run because an earlier one failed"

@@ -1,0 +1,98 @@
+# Bank partition, service-class ECO
+include = "signoff/sbs_bank.limits.toml"
+design = "designs/sbs_bank_eco.json"
+
+[files]
+synth = "build/eco/synth/sbs_bank/synth.v"
+odb = "build/eco/pnr/sbs_bank/final.odb"
+gds = "build/eco/pnr/sbs_bank/sbs_bank.gds"
+
+# The ECO changes logic inside the outline of the frozen partition, which
+# the top has placed eight times, so its ports and pins stay as they were.
+[frozen]
+start = "build/pnr/sbs_bank/final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# Cells the ECO may add. The bound is the growth of the synthesized bank
+# from the frozen to the patched RTL (20,604 to 21,138 cells), an estimate
+# until eco-compare-bank has measured the ECO database.
+[[goal]]
+figure = "cells_added"
+max = 534
+
+# The kit ships this SRAM with a model whose ports differ from its LEF, so
+# the project's own model stands in. Its Liberty is typical only.
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["tb/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sbs_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sbs_bank_shift.sdc"]
+
+# Partition port budgets, as in the frozen partition
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "bank_index*"
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "write_*"
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "read_valid"
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "read_slot*"
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "read_data*"
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "header_*"
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "clear_*"
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "candidate_link*"
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "candidate_*"
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Scan flops and their enable are added at placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the functional flops after synthesis and are stitched into the chains at placement"
