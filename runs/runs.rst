@@ -354,6 +354,15 @@ is named in the last column.
      - 0
      - 2,775.0
      - ``sbs_route.rst``
+   * - sbs_bank
+     - service-class ECO, first patch, global route and repair
+     - -105.2
+     - -6,959
+     - +5.5
+     - 0
+     - -
+     - -
+     - ``eco_bank.rst``
 
 The placement entry checks, seen failing on purpose, are recorded in
 ``place_entry_checks.rst``.

@@ -19,15 +19,14 @@ from a clean checkout to GDS at commit 937661f and ran every check
 PASS), and the top, whose router was stopped after three iterations and
 which had no hold ECO, ends SIGNOFF OPEN with every miss in
 `signoff/pending`; the result of `make signoff` is OPEN. The flow has
-changed since: the top runs on a clock trunk, is placed at a target density
-of 0.35 and routed without an iteration cap. Run stage by stage from that
-run's database, that flow routed the top to 2 violations and ended at
-setup -32.8 ps at SS and hold -13.5 ps at FF (`runs/sbs_route.rst`). The
-sign-off command, run on it with only its routing, slack, clock and
-electrical checks, passed the clock and electrical checks (port registers
-within 37.8 ps of their mean, clock slew at most 40.3 ps) and found the 2
-router violations and the slack misses. Its hold ECO stopped in the
-router, and no `make signoff` has run this flow yet.
+changed since: the top runs on a clock trunk with a tap of its own for the
+merge, is placed at a target density of 0.35, routed without an iteration
+cap, and mended by a hold and setup ECO on the routed database, from which
+its final views now come. Run stage by stage, the placement at 0.35 routed
+to 2 violations and ended at setup -32.8 ps at SS and hold -13.5 ps at FF
+(`runs/sbs_route.rst`); with the merge's own tap the router was down to 16
+violations after six iterations when the run was lost. No sign-off run has
+seen the top of this flow yet.
 Only a SIGNOFF PASS at both levels signs the design off.
 
 ## Targets and results
@@ -77,63 +76,79 @@ first make create it.
 | `make place-top`, `make cts-top`, `make route-top`, `make eco-top`, `make final-top`, `make gds-top` | the top's physical flow against the bank's routed views |
 | `make check-floorplan`, `make check-floorplan-top` | floorplan and scan targets on the placed design |
 | `make targets` | SLVT share, utilization, channels, outline and clock latency of both levels, written to `runs/targets.rst` |
-| `make flat-timing` | flat timing of the assembled design in `sta`, func and shift at SS and FF |
+| `make flat-timing` | flat timing of the assembled design in `sta`, func and shift at SS, TT and FF |
 | `make scan-shift-bank`, `make scan-shift-top`, `make four-state-bank`, `make four-state-top` | scan shift through every chain and the four-state reset check on the final netlists |
 | `make targets-fail`, `make flat-timing-fail`, `make netlist-sim-fail`, `make check-floorplan-fail`, `make signoff-step-fail` | each own check run on a bad input, passing only if the check fails (the last one: make signoff's step verdicts against listed and unlisted misses, a crash and a stale row) |
 | `make signoff` | the whole sign-off, taking hours: both levels rebuilt to GDS, the sign-off command on the bank (beside the top's layout) and then on the top, and the target, flat timing, scan shift and four-state scripts, with the summary in `build/signoff/summary.txt`. Up to `SIGNOFF_PARALLEL` (5) steps run at once, each on CPUs of its own; a step runs only when the steps it needs passed, the others go on after a failure, and a failed or skipped step (not an OPEN verdict) fails the target at the end. A miss of the project's own checks is OPEN when `signoff/pending` lists it under the step's name (`flat_timing` for flat-timing), and a step that passes while still listed fails |
 | `make signoff-bank`, `make signoff-top` | one level's sign-off run, with reports in `build/signoff/sbs_bank` or `build/signoff/sbs` |
-| `make handoff` | copies the GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff/` with `MANIFEST.txt`, and fails if a view is missing (`make handoff-fail` shows this) |
+| `make abstract-routed-top`, `make budgets-bank` | the top's LEF, Liberty at SS, TT and FF (one OpenROAD session a corner) and port budgets, and the bank's port budgets, from the routed databases; `make signoff` writes both last |
+| `make handoff` | copies, for the frozen design and for the service-class ECO, both levels' GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, port budgets, the SDC by mode and the flat timing reports into `build/handoff/` with `MANIFEST.txt`, and fails if a view is missing (`make handoff-fail` shows this) |
+| `make eco-src`, `make eco-bench` | the service-class ECO's patched copy of the sources in `build/eco/src` (`make eco-src-fail` shows a fuzzed or repeated patch stopping it), and both benches on it |
+| `make eco-synth-bank`, `make eco-place-bank`, `make eco-route-bank`, `make eco-final-bank`, `make eco-gds-bank`, `make eco-abstract-bank`, and the same for the top | the ECO stage on the routed databases: the patched netlist, the changed registers' cones brought into a copy of the routed database, placement and repair, the incremental route, and the final views in `build/eco/pnr` |
+| `make eco-compare-bank`, `make eco-compare-top` | the ECO database against the frozen one: cells added, removed, resized and moved, changed partition instances, and any moved pin (`make eco-compare-test` shows the counts on a database altered on purpose) |
 
 The specification is `doc/spec.rst`, the ports and registers are in
-`doc/interface.rst`, and the design review table is in
-`doc/design_review.rst`. Each run that decided something has a record
+`doc/interface.rst`, the design review table is in
+`doc/design_review.rst`, and what chip integration needs (pin map, budgets,
+clocks, supplies, scan, resets and the rules on the fabric) is in
+`doc/integration.rst`. Each run that decided something has a record
 under `runs/`, and `runs/runs.rst` tables them all. Open sign-off items
 stand in `signoff/pending` with their figures.
 
+## Service-class ECO
+
+The second service class (a priority-1 cell leaves before any priority-0
+cell on each egress link, oldest first within a class) comes as an ECO on
+the frozen routed databases, with every outline and pin unchanged. The
+specification (*Service classes*, *Wait in the element*, *Ages through the
+fabric*) states the change, the units it touches (the bank's selection
+trees, all eight instances of the one master, and the top's merge) and
+the rule that the fabric must keep for class 0: class 1 policed to a share
+rho with a burst sigma per egress link, and at most 218 lost cell times
+per link while a cell waits. The case of design review row R12 lies
+outside that rule, and the bench plays it. A review of the change gave
+rows R16 to R21 of the design review.
+
+`eco/` holds the RTL, model and bench patches, which `make eco-src`
+applies to a copy, and `signoff/sbs_bank_eco.toml` and
+`signoff/sbs_eco.toml` run the sign-off on the patched sources; CI runs
+their bench, coverage and mutants. `make eco-bench` passes all 12 runs of
+the top's bench and all 5 of the bank's on the patched sources. The ECO
+stage on the routed databases (`make eco-place-bank` and the targets after
+it in `eco/eco.mk`) has run on the bank through global route only: its
+first patch copies the changed cones nearly whole, 9,413 cells added
+against the goal of 534, with setup -105.2 ps at SS after repair
+(`runs/eco_bank.rst`). The ECO's routed databases, its sign-off and its
+hand-off views do not exist yet.
+
 ## Open items
 
-- The top's router was stopped after three iterations in `make signoff`
-  at commit 937661f and left 4,217 violations, so its routing, DRC and LVS
-  checks failed there; every miss of that sign-off run stands in
-  `signoff/pending` with its figure (`runs/make_signoff.rst`). Placed at a
-  target density of 0.35 and routed without a cap, the top came to 2
-  violations after 64 iterations in 3 hours on 14 threads: two scan-enable
-  nets stay too close to a supply via stack at the output of a BUFx16f
-  repeater under an M7 strap. That run has not been through DRC or LVS.
-- The top's hold ECO (`make eco-top`) stopped in its router with DRT-1231
-  (a pin without an access point, on a net it had not touched) and has not
-  produced a database; the top's final views still come from the detailed
-  route, with hold -13.5 ps at FF. Setup of those views is -32.8 ps at SS,
-  at the merge's `winner_slot` registers, whose compare loop ran between
-  two clock taps; the tree stage now gives the merge's registers one tap
-  (setup -10.1 ps at SS at global route), which has not been routed in
-  detail yet.
-- With the uncapped router and the hold ECO, `make signoff` is estimated
-  at about 6 hours from an empty build folder (the detailed route alone
-  took 3 hours), more than a working session allows for a run and its
-  record.
-- The top's grid put the V6 cuts of its M2-to-M7 via stacks 34 nm apart
-  (32,875 DRC markers); the grid now spaces them 46 nm apart, which no
-  sign-off run has seen yet.
-- The clock trunk keeps the port registers 42.7 ps apart at SS on
-  global-route parasitics (144.4 ps on the stock builder's tree); no
-  sign-off run has judged it yet. The worst setup endpoint of its first
-  global route, `u_write_rotator.write_data[224]`, moved between -34.4 and
-  -75.5 ps between two runs that differ by two port buffers; at density
-  0.35 that endpoint is not among the worst.
+- No sign-off run has seen the top of the current flow. The last one, in
+  `make signoff` at commit 937661f, left 4,217 router violations, so its
+  routing, DRC and LVS checks failed; every miss of that run stands in
+  `signoff/pending` with its figure (`runs/make_signoff.rst`).
+- The top's detailed route takes 2 to 3 hours on 14 threads and about
+  42 GB of memory. Its last violations, in the run at density 0.35, were
+  scan-enable nets too close to a supply via stack at the output of a
+  BUFx16f repeater under an M7 strap.
+- A routed database read back into the router shows violations that the
+  route had not left (162 on the bank with no change at all), and the
+  router clears them in a few iterations; on the top, those iterations
+  once stopped with DRT-1231 (a pin without an access point). The ECO
+  stage now reroutes the nets of such pins and tries again, which has run
+  on the bank only (`runs/sbs_route.rst`).
 - Flat timing fails on the top of `make signoff` at commit 937661f
-  (setup -57.6 ps at SS, hold -19.5 ps at FF, bank-to-top hold -11.5 ps).
+  (setup -57.6 ps at SS, hold -19.5 ps at FF, bank-to-top hold -11.5 ps);
+  the partition's port budgets have not been set from the top's paths yet.
 - The bank's hold margin at FF is 4.1 ps, less than the 4 to 6 ps that
   flat timing with the top can cost, so flat timing may reopen it.
 - The top is fed over all its M9 supply pins in the sign-off's IR check,
   which is optimistic until the chip's bump map is known, and its drop of
   1.95% is close to its 2.0% share.
-- The stage checksums record each stage's thread count from commit
-  937661f; at 7 and 8 threads the top's tree and global route came out the
-  same to the last digit.
-- Cells that are still in the element 2,048 ticks after fabric entry can
-  leave out of order (row R12 of the design review). The element has no
-  aging logic, so the specification bounds how long the fabric may stop
-  an egress link.
+- The top's grid now spaces the V6 cuts of its M2-to-M7 via stacks 46 nm
+  apart (32,875 DRC markers at 34 nm before), which no sign-off run has
+  seen yet.
+- The service-class ECO on the routed databases, its sign-off, and the
+  release have not been done.
 - The eight bank instances are written out one by one in `rtl/sbs.sv`,
   because the flow scripts and reports use their names.
