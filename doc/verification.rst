@@ -127,6 +127,20 @@ one new run each.
      - the waiting cells leave in class-then-age order after the stop, and
        the wrap batches carry both classes
 
+In CI at commit dfedc6e the patched benches covered 100% of the patched
+top's lines and 99.5% of its branches (the one branch left is the frozen
+free map's, ``sbs_free_map.sv`` line 29) and 100% of the bank's lines and
+branches. They caught 29 of 30 mutants and 18 of 20 control mutants of
+the top, and 30 of 30 and 19 of 20 of the bank. The survivors are listed
+here. At the top, a select of one bank's leaf group held at "slot 3 ranks
+ahead of slot 2" (``sbs_bank_select.sv`` line 24, in ``u_bank_4``), which
+the top's traffic did not reach and which lies in the partition, whose
+bench caught every mutant of its own draw; the APB read data register's
+enable inverted (``sbs_core_registers.sv`` line 97); and bit 6 of the
+queue count decrement stuck at 0 (``sbs_dispatch.sv`` line 215). In the
+bank, a stuck bit of the SRAM read address (``sbs_sram.sv`` line 27).
+None of them is in the class compare, and they have no better test yet.
+
 The class runs fail on the frozen RTL, which shows that they can fail:
 every part of the top's ``classes`` run and every bank run report a
 class-1 candidate missing or a class-0 cell ahead of a class-1 cell.
