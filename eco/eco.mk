@@ -92,8 +92,9 @@ ECO_OPENROAD := taskset -c $(ECO_CPUS) openroad -no_init -no_splash -threads $(E
 ECO_BANK_VIEWS := $(ECO_PNR)/sbs_bank/abstract_routed
 
 # Settings of each level, as in its frozen route stages
-# The bank's patch rebuilds most of its trees, so the bank is routed afresh
-# and the top, whose patch stays in the merge, incrementally.
+# The bank is routed globally in full, which takes under a minute. After an
+# incremental global route of its patch, repair_design stopped with RSZ-0074
+# on net910, which the patch does not touch (route found to 2 of 5 pins).
 eco_sbs_bank_env := SDC=$(BANK_SDC) LIBS_SLOW="$(LIBS_SS)" LIBS_FAST="$(LIBS_FF)" CLOCK_PORT=clk \
   SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 ROUTE_MODE=full LAYER_ADJUSTMENT=0.25
 eco_sbs_env := SDC=$(TOP_SDC) LIBS_SLOW="$(LIBS_SS) $(ECO_BANK_VIEWS)/sbs_bank_SS.lib" \
@@ -168,6 +169,44 @@ endef
 
 $(eval $(call eco_level,sbs_bank))
 $(eval $(call eco_level,sbs))
+
+# Preview the top's patch against its frozen netlist
+# This counts and simulates the top's patch before the patched bank has
+# views. The frozen netlist has no scan chains, clock tree or hold buffers,
+# so the count on the routed top can differ slightly.
+ECO_FROZEN_SYNTH ?= $(BUILD)/synth
+ECO_PREVIEW := $(ECO_DIR)/preview
+
+.PHONY: eco-preview-top eco-patch-fail
+eco-preview-top: $(ECO_PREVIEW)/sbs_patch_summary.txt
+
+$(ECO_PREVIEW)/sbs_frozen.json: $(ECO_FROZEN_SYNTH)/sbs/synth.v $(ECO_FROZEN_SYNTH)/sbs_bank/synth.v
+	@mkdir -p $(@D)
+	@echo "eco: frozen sbs netlist to JSON"
+	@taskset -c $(ECO_CPUS) yosys -q -p "$(foreach lib,$(SYNTH_LIBS) $(SRAM_LIB),read_liberty -lib $(lib);) \
+	  read_verilog -lib $(ECO_FROZEN_SYNTH)/sbs_bank/synth.v; read_verilog $<; hierarchy -top sbs; write_json $@.tmp"
+	@mv $@.tmp $@
+
+$(ECO_PREVIEW)/sbs_patch_summary.txt: $(ECO_SYNTH)/sbs/synth.json $(ECO_PREVIEW)/sbs_frozen.json eco/cone_patch.py
+	@echo "eco: sbs patch previewed against the frozen netlist"
+	@set -o pipefail; taskset -c $(ECO_CPUS) python3 eco/cone_patch.py --patched $< --frozen $(ECO_PREVIEW)/sbs_frozen.json \
+	  --top sbs --liberty $(LIBS_SS) --report $@.tmp 2>&1 | tee $(ECO_PREVIEW)/sbs_patch.log
+	@mv $@.tmp $@
+
+# Show that a wrong class term fails the simulation
+# The inverting majority gate gives the complement of every class term, so
+# the patched registers must then differ from the patched netlist.
+eco-patch-fail: $(ECO_SYNTH)/sbs_bank/synth.json eco/cone_patch.py
+	@mkdir -p $(ECO_PREVIEW)
+	@test -f $(ECO_FROZEN_PNR)/sbs_bank/final.odb || { echo "eco-patch-fail: no frozen database"; exit 1; }
+	@taskset -c $(ECO_CPUS) openroad -python -no_splash -exit eco/cone_patch.py --patched $< \
+	  --odb $(ECO_FROZEN_PNR)/sbs_bank/final.odb --top sbs_bank --liberty $(LIBS_SS) --majority MAJIxp5_ASAP7_75t_R \
+	  --report $(ECO_PREVIEW)/wrong_summary.txt --patch $(ECO_PREVIEW)/wrong_patch.txt > $(ECO_PREVIEW)/wrong.log 2>&1; \
+	  status=$$?; cat $(ECO_PREVIEW)/wrong.log | grep cone_patch; \
+	  if [ $$status -eq 0 ]; then echo "eco-patch-fail: the wrong patch passed"; exit 1; fi; \
+	  grep -q "sinks differ from the patched netlist" $(ECO_PREVIEW)/wrong.log \
+	    || { echo "eco-patch-fail: the wrong patch stopped for another reason"; exit 1; }
+	@echo "eco-patch-fail: PASS, the wrong class terms were caught by the simulation"
 
 # The top is patched against the patched partition's views
 $(ECO_PNR)/sbs/1_patch.odb: $(ECO_BANK_VIEWS)/sbs_bank_SS.lib

@@ -22,10 +22,8 @@ foreach inst [$block getInsts] {
 }
 
 # Open the global routes
-# A patch that replaces much of a level is routed afresh instead (ROUTE_MODE
-# full). On the bank, whose trees the patch rebuilds, the incremental router
-# was still maze routing the 12,899 changed nets after 31 minutes, while a
-# whole global route of the bank takes under one.
+# With ROUTE_MODE full, the level is instead routed globally afresh once the
+# patch is placed.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set incremental [expr {$::env(ROUTE_MODE) eq "incremental"}]
 if {$incremental} {

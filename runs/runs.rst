@@ -363,6 +363,15 @@ is named in the last column.
      - -
      - -
      - ``eco_bank.rst``
+   * - sbs_bank
+     - service-class ECO, compare-point patch, global route and repair
+     - +4.1
+     - 0
+     - +6.5
+     - 0
+     - -
+     - -
+     - ``eco_bank.rst``
 
 The placement entry checks, seen failing on purpose, are recorded in
 ``place_entry_checks.rst``.

@@ -115,11 +115,14 @@ applies to a copy, and `signoff/sbs_bank_eco.toml` and
 their bench, coverage and mutants. `make eco-bench` passes all 12 runs of
 the top's bench and all 5 of the bank's on the patched sources. The ECO
 stage on the routed databases (`make eco-place-bank` and the targets after
-it in `eco/eco.mk`) has run on the bank through global route only: its
-first patch copies the changed cones nearly whole, 9,413 cells added
-against the goal of 534, with setup -105.2 ps at SS after repair
-(`runs/eco_bank.rst`). The ECO's routed databases, its sign-off and its
-hand-off views do not exist yet.
+it in `eco/eco.mk`) has run on the bank through global route only. Its
+patch adds the class terms behind each of the trees' 145 pair compares of
+the routed database: 279 cells added and none removed (goal 534), setup
++4.1 ps at SS after repair on global-route estimates, and a match with the
+patched netlist at every register on 4,096 simulated vectors, which is no
+proof (`runs/eco_bank.rst`); counted on the synthesized top, the merge's
+patch adds 125 cells (goal 135). The ECO's routed databases, its sign-off
+and its hand-off views do not exist yet.
 
 ## Open items
 
