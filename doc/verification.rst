@@ -122,24 +122,29 @@ one new run each.
        alone, equal timestamps, the specification's tree examples, and the
        long wait inside one bank
    * - ``workload`` (top)
-     - as frozen, with random classes; its figures are given per class
-   * - ``stop`` and ``wrap`` (top)
-     - the waiting cells leave in class-then-age order after the stop, and
-       the wrap batches carry both classes
+     - as frozen, with random classes, and its figures given per class;
+       also ten APB reads of the cell counters under full load, each equal
+       to the bench's own count at a cycle inside the access
+   * - ``stop`` (top)
+     - the waiting cells leave in class-then-age order after the stop; 72
+       cells from one link fill the lowest slots for a stopped link and
+       must drain in age order through every leaf group; cells for a
+       destination that allows the stopped link go to the other one; deep
+       queues on every link drain, after which an idle-link cell on each
+       link must meet the latency table exactly
+   * - ``wrap`` (top)
+     - the wrap batches carry both classes
 
-In CI at commit dfedc6e the patched benches covered 100% of the patched
-top's lines and 99.5% of its branches (the one branch left is the frozen
-free map's, ``sbs_free_map.sv`` line 29) and 100% of the bank's lines and
-branches. They caught 29 of 30 mutants and 18 of 20 control mutants of
-the top, and 30 of 30 and 19 of 20 of the bank. The survivors are listed
-here. At the top, a select of one bank's leaf group held at "slot 3 ranks
-ahead of slot 2" (``sbs_bank_select.sv`` line 24, in ``u_bank_4``), which
-the top's traffic did not reach and which lies in the partition, whose
-bench caught every mutant of its own draw; the APB read data register's
-enable inverted (``sbs_core_registers.sv`` line 97); and bit 6 of the
-queue count decrement stuck at 0 (``sbs_dispatch.sv`` line 215). In the
-bank, a stuck bit of the SRAM read address (``sbs_sram.sv`` line 27).
-None of them is in the class compare, and they have no better test yet.
+With the bench patch of this release, the patched benches cover 100% of
+the patched top's lines and 99.5% of its branches (the one branch left is
+the frozen free map's, ``sbs_free_map.sv`` line 29) and 100% of the bank's
+lines and branches. They catch 30 of 30 mutants and 20 of 20 control
+mutants of the top, and 30 of 30 and 19 of 20 of the bank. The bank's
+survivor holds bit 7 of the SRAM read address at 0 (``sbs_sram.sv`` line
+27), so macro 0 is also read whenever macro 1 is. That changes only macro
+0's held output, and the wrapper's last-read register points back to
+macro 0 only after a new read of it has reloaded that output, so no bank
+port can show the mutant.
 
 The class runs fail on the frozen RTL, which shows that they can fail:
 every part of the top's ``classes`` run and every bank run report a
