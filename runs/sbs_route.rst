@@ -853,3 +853,39 @@ a model script of another job took 40 GB of the machine's 47 GB. No
 database was written. The flow's run (``make signoff`` steps layout-bank
 and layout-top) was started instead, with the router's processes exempted
 from the out-of-memory killer.
+
+The flow's run of the top
+-------------------------
+
+``make signoff`` was started with only its layout steps
+(``SIGNOFF_STEPS="synth-bank synth-top layout-bank layout-top"``) in the
+working tree of the ECO change above, so that its stages are the flow's
+own, with the flow's thread counts. The bank reused its stages up to the
+detailed route, and reran the ECO (the figures above), the final views and
+the routed abstract in 11 minutes. The top was built from its floorplan
+on those views. Its global route (8 threads) ended at setup -23.8 ps at SS
+(TNS -110.3 ps) and hold +10.0 ps at FF, with no merge register among the
+worst endpoints. The misses now lie on paths into the partitions and
+across the west region:
+
+.. code-block:: text
+
+   u_bank_4/clear_slot[1] (sbs_bank)                        -23.80 (VIOLATED)
+   u_write_rotator.write_data[394]$_DFF_P_/D                -20.34 (VIOLATED)
+   u_dispatch.route_allowed[2]$_DFF_P_/D                    -15.99 (VIOLATED)
+
+The partition's timing view charges every input with the hold buffers
+behind it: the bank's routed database has 458 of them behind 126 of its
+131 inputs, three or four on each (about 100 ps at SS), because its input
+budget assumes that an input can change at the mean clock arrival. The
+flat run of ``make signoff`` at commit 937661f showed this delay inside
+``u_bank_0`` on its worst top-to-bank path (-27.2 ps). Setting the
+partition's input hold budget from the top's real minimum delay to each
+pin is the fix that follows (design review of the budgets, not yet made).
+
+The detailed route, on 14 threads, by iteration: 19,797, 3,877, 2,755,
+217, 62, 33, 30, 30, then 10 after the router's first "stubborn tiles"
+iteration, and 10 twice more. The router's memory rose to 42.7 GB in that
+iteration, and the machine's 47 GB were only just enough once a 16 GB swap
+file was added. The route had not ended when this record was written, and
+the ECO, final views and sign-off of this run are not in it.
