@@ -135,7 +135,7 @@ one new run each.
    * - ``wrap`` (top)
      - the wrap batches carry both classes
 
-With the bench patch of this release, the patched benches cover 100% of
+In CI at commit f47467e and later, the patched benches cover 100% of
 the patched top's lines and 99.5% of its branches (the one branch left is
 the frozen free map's, ``sbs_free_map.sv`` line 29) and 100% of the bank's
 lines and branches. They catch 30 of 30 mutants and 20 of 20 control

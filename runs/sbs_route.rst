@@ -881,7 +881,7 @@ budget assumes that an input can change at the mean clock arrival. The
 flat run of ``make signoff`` at commit 937661f showed this delay inside
 ``u_bank_0`` on its worst top-to-bank path (-27.2 ps). Setting the
 partition's input hold budget from the top's real minimum delay to each
-pin is the fix that follows (design review of the budgets, not yet made).
+pin is the fix that follows. It has not been made.
 
 The detailed route, on 14 threads, by iteration: 19,797, 3,877, 2,755,
 217, 62, 33, 30, 30, then 10 after the router's first "stubborn tiles"
