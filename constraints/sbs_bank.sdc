@@ -44,7 +44,14 @@ set top_share 650
 set port_inputs [get_ports {rst_n bank_index* write_* read_valid read_slot* header_* clear_* candidate_link*}]
 set port_outputs [get_ports {read_data* candidate_valid candidate_slot* candidate_timestamp* candidate_priority}]
 set_input_delay {*}$core_edge -max $top_share $port_inputs
-set_input_delay {*}$core_edge -min 0 $port_inputs
+# An input changes no earlier than a top register's clock-to-output and the
+# repeater that drives every partition input (taken as 25 ps at FF). With a
+# budget of 0 the partition put three or four hold buffers behind 126 of its
+# 131 inputs, about 100 ps at SS on every path from the top. A top path that
+# is shorter still meets the hold check of the partition's timing view,
+# which the top's hold repair fixes at the top, on that path alone.
+set top_min_share 25
+set_input_delay {*}$core_edge -min $top_min_share $port_inputs
 set_output_delay {*}$core_edge -max $top_share $port_outputs
 set_output_delay {*}$core_edge -min 0 $port_outputs
 

@@ -14,7 +14,8 @@ check_antennas -report_file $reports/final_antennas.txt
 # Write the views before extraction, which drops the router's patches
 write_db $::env(OUTPUT_ODB)
 write_def $::env(DEF)
-write_verilog -remove_cells [get_lib_cells {FILLER* DECAP* TAPCELL*}] $::env(NETLIST)
+# The netlist keeps every cell, fill, decap and tap cells included.
+write_verilog $::env(NETLIST)
 
 # Extract and read the parasitics at each corner
 define_process_corner -ext_model_index 0 X

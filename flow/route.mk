@@ -129,12 +129,14 @@ top_cts := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 CLOCK_WIRE_LAYER=M5 \
   SETUP_MARGIN=10 HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=50
 top_route := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=5 HOLD_MARGIN=10 SLEW_MARGIN=30 \
   HOLD_CELLS="HB*_ASAP7_75t_R" HOLD_BUFFER_PERCENT=50
-# The router runs until it is clean, as in the bank. Capped after its third
-# iteration, it left 4,217 violations in make signoff at commit 937661f; in
-# the bank the fourth iteration is the one that takes the count from 600 to
-# 11.
-top_detail_route := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 END_ITERATION=64 FILL_CELLS="$(FILL_CELLS)"
-top_eco := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SETUP_MARGIN=5 HOLD_MARGIN=5 HOLD_BUFFER_PERCENT=50 HOLD_CELLS="HB*_ASAP7_75t_R" END_ITERATION=30 ROUTE_ATTEMPTS=3 FILL_WINDOW=3 FILL_CELLS="$(FILL_CELLS)" \
+# The detailed route stage runs the router's first eight iterations (0 to
+# 7), which took the top from 19,797 violations to 30 in 2 to 3 hours, and
+# saves its database there. The router's "stubborn tiles" iterations that
+# follow ran for hours more at up to 42.7 GB; the ECO stage, which routes
+# again in any case, runs them on the saved database until the route is
+# clean, so that a stopped run restarts from the saved iterations.
+top_detail_route := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 END_ITERATION=7 FILL_CELLS="$(FILL_CELLS)"
+top_eco := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SETUP_MARGIN=5 HOLD_MARGIN=5 HOLD_BUFFER_PERCENT=50 HOLD_CELLS="HB*_ASAP7_75t_R" END_ITERATION=64 ROUTE_ATTEMPTS=3 FILL_WINDOW=3 FILL_CELLS="$(FILL_CELLS)" \
   SPEF=$(PNR)/sbs/12_detail_route.spef ROUTE_DRC=$(PNR)/sbs/reports/route_drc.rpt
 top_finish := RCX_RULES=$(RCX_RULES) DEF=$(PNR)/sbs/final.def NETLIST=$(PNR)/sbs/final.v
 
