@@ -142,6 +142,12 @@ Each bank partition input gets 650 ps of the cycle from the top, and the
 partition keeps the other 291 ps for its port buffer and register. Its
 outputs have the same budget, and its scan ports get half the cycle because
 the chains pass from partition to partition with no register between.
+A partition input changes no earlier than 25 ps after the mean clock
+arrival (a top register's clock-to-output and the repeater ahead of the
+pin), so the partition fixes hold on its inputs only beyond that; a
+shorter top path meets the hold check in the partition's timing view,
+and the top's hold repair buffers it at the top. The partition's outputs
+and scan ports keep a minimum delay of 0.
 
 ``sbs_budgets.txt`` and ``sbs_bank_budgets.txt`` in the delivery list every
 port with its budget as the timer read it on the final database, and the

@@ -28,23 +28,23 @@ sdc = ["constraints/sbs_bank_shift.sdc"]
 # of repeated wire.
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.65]
+input_ns = [0.025, 0.65]
 
 [[timing.port]]
 name = "bank_index*"
-input_ns = [0.0, 0.65]
+input_ns = [0.025, 0.65]
 
 [[timing.port]]
 name = "write_*"
-input_ns = [0.0, 0.65]
+input_ns = [0.025, 0.65]
 
 [[timing.port]]
 name = "read_valid"
-input_ns = [0.0, 0.65]
+input_ns = [0.025, 0.65]
 
 [[timing.port]]
 name = "read_slot*"
-input_ns = [0.0, 0.65]
+input_ns = [0.025, 0.65]
 
 [[timing.port]]
 name = "read_data*"
@@ -52,15 +52,15 @@ output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = "header_*"
-input_ns = [0.0, 0.65]
+input_ns = [0.025, 0.65]
 
 [[timing.port]]
 name = "clear_*"
-input_ns = [0.0, 0.65]
+input_ns = [0.025, 0.65]
 
 [[timing.port]]
 name = "candidate_link*"
-input_ns = [0.0, 0.65]
+input_ns = [0.025, 0.65]
 
 [[timing.port]]
 name = "candidate_*"
