@@ -372,6 +372,33 @@ is named in the last column.
      - -
      - -
      - ``eco_bank.rst``
+   * - sbs_bank
+     - final views, input hold budget 25 ps (commit c9ec67e)
+     - +9.1
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 2,753.2
+     - ``sbs_route.rst``
+   * - sbs
+     - detailed route to iteration 7, input hold budget 25 ps (commit c9ec67e)
+     - +2.4
+     - 0
+     - -12.3
+     - 0
+     - 35
+     - -
+     - ``sbs_route.rst``
+   * - sbs
+     - ECO stage after it (slacks are the repair's own estimates), stopped in its route at 631 violations, not converging
+     - +9.7
+     - -
+     - +5.0
+     - -
+     - 631
+     - -
+     - ``sbs_route.rst``
 
 The placement entry checks, seen failing on purpose, are recorded in
 ``place_entry_checks.rst``.

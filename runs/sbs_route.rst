@@ -889,3 +889,60 @@ iteration, and 10 twice more. The router's memory rose to 42.7 GB in that
 iteration, and the machine's 47 GB were only just enough once a 16 GB swap
 file was added. The route had not ended when this record was written, and
 the ECO, final views and sign-off of this run are not in it.
+
+Rebuild with the partition's input hold budget (commit c9ec67e)
+---------------------------------------------------------------
+
+The build folder was lost with its machine, so ``make signoff`` was run
+with only its layout steps (``SIGNOFF_STEPS="synth-bank synth-top
+layout-bank layout-top"``) at commit c9ec67e, from synthesis on, with the
+flow's thread counts. Two changes came with it: each partition input has
+a hold budget of 25 ps after the mean clock arrival instead of 0
+(``constraints/sbs_bank.sdc``), and the top's detailed route stage saves
+its database after the router's iteration 7, with the ECO stage routing
+on from there (``flow/route.mk``).
+
+The bank rebuilt in 29 minutes (detailed route 868 s, ECO 600 s). Its
+final stage: 21,156 cells, 488 hold buffers, setup +9.1 ps at SS, hold
++6.0 ps at FF and +10.6 ps at SS. Counted in ``final.v`` by walking the
+hold buffers from each input port, 160 hold buffers sit behind 118
+inputs, against 458 behind 126 inputs with a budget of 0.
+
+The top, on the new partition views: tree 170 s; global route 537 s,
+setup -49.5 ps at SS after repair and hold +8.8 ps at FF, with no
+overflow. The detailed route (14 threads, 6,755 s) by iteration:
+
+.. code-block:: text
+
+   iteration   0      1      2      3    4   5   6   7
+   violations  21,268 3,918  2,932  309  69  39  36  35
+   minutes     16     26     18     16   8   13  7   7
+
+Peak memory was 32.5 GB. The 35 left are M3 metal spacing (15) and shorts
+(12) and 8 rechecks on M2 to M4. Extracted, the routed top times at setup
++2.4 ps at SS and hold -12.3 ps at FF (138 endpoints, TNS -293.3 ps,
+worst ``u_output_rotator.beat_data[490]``), -1.0 ps at SS: the first
+routed top of this project that meets setup before its ECO.
+
+The ECO stage's repair resized two cells (setup +9.7 ps at SS) and
+inserted 79 hold buffers (hold +5.0 ps at FF, the repair's own estimate),
+then took 3,948 fill cells out within 3 um of the 81 new or resized cells.
+Its router stopped in its first iteration with ``[ERROR DRT-1231] Pin
+g_ingress\[1\].u_ingress.g_slot\[2\].slot_data\[17\]$_DFF_P_/SE does not
+have access point``. The retry took the wire off that pin's net and routed
+again, but that second call found 21,948 violations in its iteration 0,
+as many as a route from nothing, against the 35 in the database it had
+read. The count says that the retry routed the whole top again, as if
+the router's error had left the session without its wires; where the
+wires went has not been checked. It came down to 880 by iteration 3 and
+stalled there: 693, 655, 643, 636, 634, 632, 632 and 631 in iterations 4
+to 11 (about 7 minutes each, 30 GB). The 631 are 243 M1 and 221 M2 metal
+spacing, 75 shorts and 71 end-of-line rules. The stage was stopped in its
+iteration 12 as not converging, so this run has no ECO database, final
+views, GDS or sign-off run of the top.
+
+Two faults follow for the next run. The retry on DRT-1231 must start
+again from the database that the stage read, not from the session that the
+router left; and why an untouched flop's scan-enable pin loses its access
+point after the ECO (a new hold buffer or refilled fill beside it) is to
+be found from its neighbours in the database before the stage runs again.

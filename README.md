@@ -26,15 +26,21 @@ its final views now come. Run stage by stage, the placement at 0.35 routed
 to 2 violations and ended at setup -32.8 ps at SS and hold -13.5 ps at FF
 (`runs/sbs_route.rst`); with the merge's own tap the router was down to 16
 violations after six iterations when the run was lost. No sign-off run has
-seen the top of this flow yet.
+seen the top of this flow yet. Rebuilt at commit c9ec67e with the
+partition's inputs on a 25 ps hold budget, the top's detailed route came
+to 35 violations after eight iterations and timed, extracted, at setup
++2.4 ps at SS and hold -12.3 ps at FF before its ECO; the ECO's route then
+routed the whole top again after a pin-access error and was stopped at 631
+violations, so that run has no final views of the top
+(`runs/sbs_route.rst`).
 Only a SIGNOFF PASS at both levels signs the design off.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 941 ps | bank routed, extracted: +19.3 ps setup; top routed, extracted: -57.6 ps (16 endpoints); flat: -57.6 ps; top on the clock trunk at global route: -34.4 ps (an estimate); top placed at density 0.35 and routed without a cap, final views: -32.8 ps | `make signoff` at commit 937661f, `runs/make_signoff.rst`; flow of commit 21fd0ac and the stage-by-stage run in `runs/sbs_route.rst` |
-| hold at SS and FF | met | bank +4.1 ps at FF, +21.5 ps at SS; top routed, no hold ECO: -19.5 ps at FF (40 endpoints), -17.8 ps at SS; flat bank-to-top -11.5 ps at FF; top on the clock trunk at global route: +9.1 ps at FF (an estimate); top placed at density 0.35 and routed without a cap, no hold ECO, final views: -13.5 ps at FF (16 endpoints) | `make signoff` at commit 937661f; flow of commit 21fd0ac and the stage-by-stage run in `runs/sbs_route.rst` |
+| core clock at SS (0.63 V, 100 C) | 941 ps | bank routed, extracted: +19.3 ps setup; top routed, extracted: -57.6 ps (16 endpoints); flat: -57.6 ps; top on the clock trunk at global route: -34.4 ps (an estimate); top placed at density 0.35 and routed without a cap, final views: -32.8 ps; top rebuilt at commit c9ec67e, detailed route to iteration 7 (35 violations), extracted, before its ECO: +2.4 ps | `make signoff` at commit 937661f, `runs/make_signoff.rst`; flow of commit 21fd0ac, the stage-by-stage run and the layout steps of `make signoff` at commit c9ec67e in `runs/sbs_route.rst` |
+| hold at SS and FF | met | bank +4.1 ps at FF, +21.5 ps at SS; top routed, no hold ECO: -19.5 ps at FF (40 endpoints), -17.8 ps at SS; flat bank-to-top -11.5 ps at FF; top on the clock trunk at global route: +9.1 ps at FF (an estimate); top placed at density 0.35 and routed without a cap, no hold ECO, final views: -13.5 ps at FF (16 endpoints); bank at commit c9ec67e (input hold budget 25 ps), final stage: +6.0 ps at FF; top at commit c9ec67e, detailed route before its ECO: -12.3 ps at FF (138 endpoints) | `make signoff` at commit 937661f; flow of commit 21fd0ac, the stage-by-stage run and the layout steps of `make signoff` at commit c9ec67e in `runs/sbs_route.rst` |
 | throughput | 1000 cells per 1000 cycles | 1000 | bench run `workload`, commit 08174e8 |
 | idle-link latency | at most 28 cycles | 24 (10 at best) | bench run `latency`, commit 08174e8 |
 | drops behind an obeying upstream | none | none, peak occupancy 244 of 256 | bench run `hotspot`, commit 08174e8 |
@@ -130,19 +136,26 @@ and its hand-off views do not exist yet.
   `make signoff` at commit 937661f, left 4,217 router violations, so its
   routing, DRC and LVS checks failed; every miss of that run stands in
   `signoff/pending` with its figure (`runs/make_signoff.rst`).
-- The top's detailed route takes 2 to 3 hours on 14 threads and about
-  42 GB of memory. Its last violations, in the run at density 0.35, were
+- The top's detailed route took 1 hour 53 minutes to its iteration 7 on
+  14 threads (32.5 GB at its peak, commit c9ec67e); the iterations after
+  it took up to 42.7 GB in an earlier run. Its last violations, in the run at density 0.35, were
   scan-enable nets too close to a supply via stack at the output of a
   BUFx16f repeater under an M7 strap.
 - A routed database read back into the router shows violations that the
   route had not left (162 on the bank with no change at all), and the
   router clears them in a few iterations; on the top, those iterations
-  once stopped with DRT-1231 (a pin without an access point). The ECO
-  stage now reroutes the nets of such pins and tries again, which has run
-  on the bank only (`runs/sbs_route.rst`).
+  once stopped with DRT-1231 (a pin without an access point); the ECO
+  stage's retry for it is the item below.
 - Flat timing fails on the top of `make signoff` at commit 937661f
-  (setup -57.6 ps at SS, hold -19.5 ps at FF, bank-to-top hold -11.5 ps);
-  the partition's port budgets have not been set from the top's paths yet.
+  (setup -57.6 ps at SS, hold -19.5 ps at FF, bank-to-top hold -11.5 ps).
+  The partition's inputs now have a 25 ps hold budget, a figure taken from
+  a register's clock-to-output and one repeater rather than measured on
+  the top's paths, which cut the hold buffers behind them from 458 to 160;
+  no flat run has seen it, and its output and setup budgets are unchanged.
+- The top's ECO stage: after the router stops on DRT-1231 (a pin without
+  an access point) its retry routes the whole top again instead of the
+  nets it names, and the cause of the lost access point is not known
+  (`runs/sbs_route.rst`).
 - The bank's hold margin at FF is 4.1 ps, less than the 4 to 6 ps that
   flat timing with the top can cost, so flat timing may reopen it.
 - The top is fed over all its M9 supply pins in the sign-off's IR check,
