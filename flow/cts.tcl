@@ -113,7 +113,16 @@ dict for {sram pins} $srams {
   incr index
 }
 
-# Legalize the tree buffers
+# Give every input port that meets logic a buffer of its own
+# With the inputs' hold budget of 25 ps the hold repair no longer puts a
+# buffer behind every input, and sign-off found 8 inputs that met a
+# register straight from the pin.
+source [file join [file dirname [info script]] port_buffers.tcl]
+set db [ord::get_db]
+set port_buffers 0
+puts "cts: [buffer_input_ports $::env(PORT_BUFFER) $::env(CLOCK_PORT)] input ports given a buffer of their own"
+
+# Legalize the tree and port buffers
 detailed_placement
 
 # Take the port budgets from the built tree

@@ -77,46 +77,12 @@ foreach inst [$block getInsts] {
 puts "cts: $tie_copies partition pins given a tie cell of their own"
 
 # Give every input port that meets logic a buffer of its own
-# Sign-off asks for a buffer or pad at each port that switches. The APB
-# inputs went straight to the address decode and the write data registers,
-# since nothing repairs their slow paths. The clock ports keep their roots.
+# The APB inputs went straight to the address decode and the write data
+# registers, since nothing repairs their slow paths. The clock ports keep
+# their roots.
+source [file join [file dirname [info script]] port_buffers.tcl]
 set port_buffers 0
-proc add_port_buffer {bterm input output} {
-  global block db port_buffers
-  set buffer [odb::dbInst_create $block [$db findMaster $::env(PORT_BUFFER)] port_buffer_$port_buffers]
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $output
-  set box [$bterm getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  incr port_buffers
-}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getSigType] eq "CLOCK"
-      || [$net getSigType] eq "CLOCK" || [lsearch -exact $::env(CLOCK_PORTS) [$bterm getName]] >= 0} {
-    continue
-  }
-  set loads {}
-  set logic 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set logic 1
-      }
-    }
-  }
-  if {!$logic} {
-    continue
-  }
-  set output [odb::dbNet_create $block port_buffer_${port_buffers}_net]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  add_port_buffer $bterm $net $output
-}
+buffer_input_ports $::env(PORT_BUFFER) $::env(CLOCK_PORTS)
 puts "cts: $port_buffers input ports given a buffer of their own"
 
 # Give every output port that a partition pin drives a buffer of its own
@@ -135,7 +101,7 @@ foreach bterm [$block getBTerms] {
   set inner [odb::dbNet_create $block port_buffer_${port_buffers}_net]
   $driver disconnect
   $driver connect $inner
-  add_port_buffer $bterm $inner $net
+  add_port_buffer $bterm $inner $net $::env(PORT_BUFFER)
   incr output_buffers
 }
 puts "cts: $output_buffers output ports driven by a partition given a buffer of their own"

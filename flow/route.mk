@@ -20,7 +20,7 @@ sbs_bank_route_env := SDC=$(BANK_SDC) LIBS_SLOW="$(LIBS_SS)" LIBS_FAST="$(LIBS_F
 # Settings of sbs_bank, by stage
 bank_cts := SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 CLOCK_WIRE_LAYER=M5 \
   CLOCK_ROOT_BUFFER=BUFx12_ASAP7_75t_L CLOCK_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
-  SRAM_CLOCK_BUFFER=BUFx8_ASAP7_75t_L SETUP_MARGIN=10 HOLD_MARGIN=10
+  SRAM_CLOCK_BUFFER=BUFx8_ASAP7_75t_L PORT_BUFFER=BUFx2_ASAP7_75t_L SETUP_MARGIN=10 HOLD_MARGIN=10
 bank_route := SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=5 HOLD_MARGIN=10
 bank_detail_route := SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 END_ITERATION=30 FILL_CELLS="$(FILL_CELLS)"
 bank_eco := SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 SETUP_MARGIN=5 HOLD_MARGIN=5 END_ITERATION=30 ROUTE_ATTEMPTS=3 FILL_WINDOW=3 FILL_CELLS="$(FILL_CELLS)" \
@@ -55,7 +55,7 @@ $(PNR)/$(1)/$(2).odb: $(PNR)/$(1)/$(2).sum
 	@mv $$@.tmp $$@
 endef
 
-$(eval $(call route_stage,sbs_bank,10_cts,9_place,flow/cts.tcl,$(bank_cts)))
+$(eval $(call route_stage,sbs_bank,10_cts,9_place,flow/cts.tcl,$(bank_cts),flow/port_buffers.tcl))
 $(eval $(call route_stage,sbs_bank,11_global_route,10_cts,flow/route.tcl,$(bank_route)))
 $(eval $(call route_stage,sbs_bank,12_detail_route,11_global_route,flow/detail_route.tcl,$(bank_detail_route)))
 $(eval $(call route_stage,sbs_bank,13_eco,12_detail_route,flow/eco_hold.tcl,$(bank_eco),$(PNR)/sbs_bank/12_detail_route.spef))
@@ -153,7 +153,7 @@ sbs_13_eco_openroad := $(TOP_ROUTE_OPENROAD)
 sbs_12_detail_route_threads := $(TOP_ROUTE_THREADS)
 sbs_13_eco_threads := $(TOP_ROUTE_THREADS)
 
-$(eval $(call route_stage,sbs,10_cts,9_place,flow/cts_top.tcl,$(top_cts),$(TOP_FAST_VIEW) flow/clock_balance.tcl flow/clock_trunk.tcl))
+$(eval $(call route_stage,sbs,10_cts,9_place,flow/cts_top.tcl,$(top_cts),$(TOP_FAST_VIEW) flow/clock_balance.tcl flow/clock_trunk.tcl flow/port_buffers.tcl))
 $(eval $(call route_stage,sbs,11_global_route,10_cts,flow/route_top.tcl,$(top_route),$(TOP_FAST_VIEW)))
 $(eval $(call route_stage,sbs,12_detail_route,11_global_route,flow/detail_route.tcl,$(top_detail_route),$(TOP_FAST_VIEW)))
 $(eval $(call route_stage,sbs,13_eco,12_detail_route,flow/eco_hold_top.tcl,$(top_eco),$(TOP_FAST_VIEW) $(PNR)/sbs/12_detail_route.spef flow/eco_hold.tcl))
