@@ -946,3 +946,33 @@ again from the database that the stage read, not from the session that the
 router left; and why an untouched flop's scan-enable pin loses its access
 point after the ECO (a new hold buffer or refilled fill beside it) is to
 be found from its neighbours in the database before the stage runs again.
+
+Sign-off checks on that detailed route
+--------------------------------------
+
+Since the ECO gave no database, the final stage's script
+(``flow/finish.tcl``, 4 threads) was run by hand on the detailed route's
+database into a folder outside the flow's stages, and its views were timed
+by the sign-off command with only some of its checks (``signoff run
+signoff/sbs.toml --only slack,clocks,electrical -j 4``, so no sign-off
+verdict). The final stage: 36,101 cells, 1,269 hold buffers, 6,303.9 um2
+of cells, setup +2.4 ps at SS, hold -12.3 ps at FF and -1.0 ps at SS.
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 139 s
+         fail slew/func/FF: 1 pins over; worst wire18169/A 0.3206 ns (at most 0.32)
+   OPEN  slack        30 of 36 items passed, 139 s
+         fail hold/func/SS: -0.000981 ns ... 1 of 18811 endpoints miss
+         fail hold/func/TT: -0.005824 ns ... 9 of 18811 endpoints miss
+         fail hold/func/FF: -0.012305 ns, u_bank_7/read_data[42] to
+              u_output_rotator.beat_data[490]$_DFF_P_/D; 71 of 18811 endpoints miss
+   PASS  clocks       16 of 16 items passed, 450 s
+
+Setup passes at SS, TT and FF in both modes; the hold misses, the same in
+the shift mode, are the ones that the ECO's repair had buffered (79
+buffers) before its route failed. The clock check passes whole on this
+top: port-register skew and the clock slew on every pin are within their
+limits at each corner, where the run at commit 937661f had 107 port
+registers outside the bound at SS and 4 pins over the clock slew limit.
+One pin misses the slew limit by 0.6 ps at FF.

@@ -31,8 +31,11 @@ partition's inputs on a 25 ps hold budget, the top's detailed route came
 to 35 violations after eight iterations and timed, extracted, at setup
 +2.4 ps at SS and hold -12.3 ps at FF before its ECO; the ECO's route then
 routed the whole top again after a pin-access error and was stopped at 631
-violations, so that run has no final views of the top
-(`runs/sbs_route.rst`).
+violations, so that run has no final views of the top. Final views made
+by hand from its detailed route passed the sign-off's clock check and met
+setup at every corner, with hold -12.3 ps at FF and one pin 0.6 ps over
+the slew limit (`signoff run --only slack,clocks,electrical`,
+`runs/sbs_route.rst`).
 Only a SIGNOFF PASS at both levels signs the design off.
 
 ## Targets and results
