@@ -148,10 +148,11 @@ $(ECO_PNR)/$(1)/1_patch.odb: $(ECO_PNR)/$(1)/patch.txt eco/eco_place.tcl $(eco_$
 	  $(ECO_OPENROAD) $(eco_$(1)_place_script) 2>&1 | tee $$(@D)/logs/1_patch.log
 	@mv $$@.tmp $$@
 
-$(ECO_PNR)/$(1)/2_route.odb: $(ECO_PNR)/$(1)/1_patch.odb eco/eco_route.tcl
+$(ECO_PNR)/$(1)/2_route.odb: $(ECO_PNR)/$(1)/1_patch.odb eco/eco_route.tcl scripts/eco_attempts.sh
 	@echo "eco: $(1) detailed route"
 	@set -o pipefail; env INPUT_ODB=$$< OUTPUT_ODB=$$@.tmp REPORTS=$$(@D)/reports SET_RC=$(SET_RC) \
-	  $(eco_$(1)_env) $(eco_route) $(eco_$(1)_route_openroad) eco/eco_route.tcl 2>&1 | tee $$(@D)/logs/2_route.log
+	  RESTART_NETS=$$(@D)/reports/eco_restart_nets.txt $(eco_$(1)_env) $(eco_route) \
+	  scripts/eco_attempts.sh $(eco_$(1)_route_openroad) eco/eco_route.tcl 2>&1 | tee $$(@D)/logs/2_route.log
 	@mv $$@.tmp $$@
 
 # Write the final views, and the final figures beside the frozen ones

@@ -116,11 +116,15 @@ dict for {sram pins} $srams {
 # Give every input port that meets logic a buffer of its own
 # With the inputs' hold budget of 25 ps the hold repair no longer puts a
 # buffer behind every input, and sign-off found 8 inputs that met a
-# register straight from the pin.
+# register straight from the pin. The test enable reaches 32 clock-gate
+# SE pins across the partition, and one BUFx2 gave them 373 ps of slew at
+# SS against the limit of 320: nets with more than PORT_BUFFER_WIDE_LOADS
+# loads get PORT_BUFFER_WIDE.
 source [file join [file dirname [info script]] port_buffers.tcl]
 set db [ord::get_db]
 set port_buffers 0
-puts "cts: [buffer_input_ports $::env(PORT_BUFFER) $::env(CLOCK_PORT)] input ports given a buffer of their own"
+puts "cts: [buffer_input_ports $::env(PORT_BUFFER) $::env(CLOCK_PORT) \
+  $::env(PORT_BUFFER_WIDE) $::env(PORT_BUFFER_WIDE_LOADS)] input ports given a buffer of their own"
 
 # Legalize the tree and port buffers
 detailed_placement

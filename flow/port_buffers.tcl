@@ -16,8 +16,11 @@ proc add_port_buffer {bterm input output master} {
 }
 
 # Give every input port whose net meets logic other than a buffer a buffer
-# of its own; clock ports, and those named in CLOCK_PORTS, keep their roots
-proc buffer_input_ports {master clock_ports} {
+# of its own; clock ports, and those named in CLOCK_PORTS, keep their roots.
+# A net with more than WIDE_LOADS loads gets WIDE_MASTER instead, where one
+# is given: a test enable held by case analysis in the flow has no slew
+# there, so repair_design never sizes its driver.
+proc buffer_input_ports {master clock_ports {wide_master ""} {wide_loads 0}} {
   global block port_buffers
   set count 0
   foreach bterm [$block getBTerms] {
@@ -44,7 +47,11 @@ proc buffer_input_ports {master clock_ports} {
       $iterm disconnect
       $iterm connect $output
     }
-    add_port_buffer $bterm $net $output $master
+    if {$wide_master ne "" && [llength $loads] > $wide_loads} {
+      add_port_buffer $bterm $net $output $wide_master
+    } else {
+      add_port_buffer $bterm $net $output $master
+    }
     incr count
   }
   return $count

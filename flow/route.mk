@@ -20,11 +20,16 @@ sbs_bank_route_env := SDC=$(BANK_SDC) LIBS_SLOW="$(LIBS_SS)" LIBS_FAST="$(LIBS_F
 # Settings of sbs_bank, by stage
 bank_cts := SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 CLOCK_WIRE_LAYER=M5 \
   CLOCK_ROOT_BUFFER=BUFx12_ASAP7_75t_L CLOCK_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
-  SRAM_CLOCK_BUFFER=BUFx8_ASAP7_75t_L PORT_BUFFER=BUFx2_ASAP7_75t_L SETUP_MARGIN=10 HOLD_MARGIN=10
+  SRAM_CLOCK_BUFFER=BUFx8_ASAP7_75t_L PORT_BUFFER=BUFx2_ASAP7_75t_L \
+  PORT_BUFFER_WIDE=BUFx8_ASAP7_75t_L PORT_BUFFER_WIDE_LOADS=8 SETUP_MARGIN=10 HOLD_MARGIN=10
 bank_route := SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=5 HOLD_MARGIN=10
 bank_detail_route := SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 END_ITERATION=30 FILL_CELLS="$(FILL_CELLS)"
-bank_eco := SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 SETUP_MARGIN=5 HOLD_MARGIN=5 END_ITERATION=30 ROUTE_ATTEMPTS=3 FILL_WINDOW=3 FILL_CELLS="$(FILL_CELLS)" \
-  SPEF=$(PNR)/sbs_bank/12_detail_route.spef ROUTE_DRC=$(PNR)/sbs_bank/reports/route_drc.rpt
+# The ECO's hold margin is 10 ps, since hold inside a partition can time
+# 4 to 6 ps worse in flat timing with the top than alone (an ASAP7 figure
+# of the sign-off tool's notes, not measured on this design).
+bank_eco := SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 SETUP_MARGIN=5 HOLD_MARGIN=10 END_ITERATION=30 ROUTE_ATTEMPTS=3 FILL_WINDOW=3 FILL_CELLS="$(FILL_CELLS)" \
+  SPEF=$(PNR)/sbs_bank/12_detail_route.spef ROUTE_DRC=$(PNR)/sbs_bank/reports/route_drc.rpt \
+  RESTART_NETS=$(PNR)/sbs_bank/reports/eco_restart_nets.txt
 bank_finish := RCX_RULES=$(RCX_RULES) DEF=$(PNR)/sbs_bank/final.def NETLIST=$(PNR)/sbs_bank/final.v
 bank_routed_abstract := RCX_RULES=$(RCX_RULES) INPUT_ODB=$(PNR)/sbs_bank/final.odb ABSTRACT=$(BANK_ROUTED_ABSTRACT)
 
@@ -58,7 +63,10 @@ endef
 $(eval $(call route_stage,sbs_bank,10_cts,9_place,flow/cts.tcl,$(bank_cts),flow/port_buffers.tcl))
 $(eval $(call route_stage,sbs_bank,11_global_route,10_cts,flow/route.tcl,$(bank_route)))
 $(eval $(call route_stage,sbs_bank,12_detail_route,11_global_route,flow/detail_route.tcl,$(bank_detail_route)))
-$(eval $(call route_stage,sbs_bank,13_eco,12_detail_route,flow/eco_hold.tcl,$(bank_eco),$(PNR)/sbs_bank/12_detail_route.spef))
+# An ECO stage that stops on a pin without access runs again from its input
+# database (scripts/eco_attempts.sh)
+sbs_bank_13_eco_openroad := scripts/eco_attempts.sh $(ROUTE_OPENROAD)
+$(eval $(call route_stage,sbs_bank,13_eco,12_detail_route,flow/eco_hold.tcl,$(bank_eco),$(PNR)/sbs_bank/12_detail_route.spef scripts/eco_attempts.sh))
 $(eval $(call route_stage,sbs_bank,final,13_eco,flow/finish.tcl,$(bank_finish),$(PNR)/sbs_bank/eco_drc.ok))
 
 # Extract a routed level for the ECO
@@ -137,7 +145,8 @@ top_route := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 LAYER_ADJUSTMENT=0.25 SETUP_
 # clean, so that a stopped run restarts from the saved iterations.
 top_detail_route := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 END_ITERATION=7 FILL_CELLS="$(FILL_CELLS)"
 top_eco := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SETUP_MARGIN=5 HOLD_MARGIN=5 HOLD_BUFFER_PERCENT=50 HOLD_CELLS="HB*_ASAP7_75t_R" END_ITERATION=64 ROUTE_ATTEMPTS=3 FILL_WINDOW=3 FILL_CELLS="$(FILL_CELLS)" \
-  SPEF=$(PNR)/sbs/12_detail_route.spef ROUTE_DRC=$(PNR)/sbs/reports/route_drc.rpt
+  SPEF=$(PNR)/sbs/12_detail_route.spef ROUTE_DRC=$(PNR)/sbs/reports/route_drc.rpt \
+  RESTART_NETS=$(PNR)/sbs/reports/eco_restart_nets.txt
 top_finish := RCX_RULES=$(RCX_RULES) DEF=$(PNR)/sbs/final.def NETLIST=$(PNR)/sbs/final.v
 
 .PHONY: cts-top route-top eco-top final-top gds-top
@@ -149,14 +158,14 @@ final-top: $(PNR)/sbs/final.odb
 gds-top: $(PNR)/sbs/sbs.gds
 
 sbs_12_detail_route_openroad := $(TOP_ROUTE_OPENROAD)
-sbs_13_eco_openroad := $(TOP_ROUTE_OPENROAD)
+sbs_13_eco_openroad := scripts/eco_attempts.sh $(TOP_ROUTE_OPENROAD)
 sbs_12_detail_route_threads := $(TOP_ROUTE_THREADS)
 sbs_13_eco_threads := $(TOP_ROUTE_THREADS)
 
 $(eval $(call route_stage,sbs,10_cts,9_place,flow/cts_top.tcl,$(top_cts),$(TOP_FAST_VIEW) flow/clock_balance.tcl flow/clock_trunk.tcl flow/port_buffers.tcl))
 $(eval $(call route_stage,sbs,11_global_route,10_cts,flow/route_top.tcl,$(top_route),$(TOP_FAST_VIEW)))
 $(eval $(call route_stage,sbs,12_detail_route,11_global_route,flow/detail_route.tcl,$(top_detail_route),$(TOP_FAST_VIEW)))
-$(eval $(call route_stage,sbs,13_eco,12_detail_route,flow/eco_hold_top.tcl,$(top_eco),$(TOP_FAST_VIEW) $(PNR)/sbs/12_detail_route.spef flow/eco_hold.tcl))
+$(eval $(call route_stage,sbs,13_eco,12_detail_route,flow/eco_hold_top.tcl,$(top_eco),$(TOP_FAST_VIEW) $(PNR)/sbs/12_detail_route.spef flow/eco_hold.tcl scripts/eco_attempts.sh))
 # The top's final views are written even when the ECO's route leaves a
 # violation, which sign-off's routing check then reports, so that a whole
 # sign-off run still judges everything else. The bank stops instead.
