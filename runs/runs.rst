@@ -399,6 +399,24 @@ is named in the last column.
      - 631
      - -
      - ``sbs_route.rst``
+   * - sbs_bank
+     - final views, a BUFx2 on each input that meets logic (commit 3a0db04); sign-off failed electrical (32 SE pins up to 373 ps of slew at SS)
+     - +13.9
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - -
+     - ``sbs_bank_route.rst``
+   * - sbs_bank
+     - final views, a BUFx8 on inputs of more than 8 loads, ECO hold margin 10 ps (commit 2ecc1f7); SIGNOFF PASS
+     - +14.4
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 2,759.4
+     - ``sbs_bank_route.rst``
 
 The placement entry checks, seen failing on purpose, are recorded in
 ``place_entry_checks.rst``.

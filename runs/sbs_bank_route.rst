@@ -405,3 +405,59 @@ flop inputs between +6 and +9 ps at FF, which the 4 to 6 ps lost in flat
 timing at the top could bring close to zero. The figures of the port path
 from ``bank_index`` count the sign-off driver on a port that is tied off at
 the top.
+
+Buffers on the partition's inputs
+---------------------------------
+
+With the inputs' hold budget of 25 ps (commit c9ec67e) the hold repair no
+longer puts a buffer behind every input, and the sign-off run on that bank
+failed ``electrical`` with 8 inputs that met a register straight from the
+pin (``bank_index[0..2]``, ``clear_slot[4]`` and ``[5]`` among them).
+Commit 3a0db04 gives every input whose net meets logic a BUFx2 of its own
+at the clock tree stage (``flow/port_buffers.tcl``, shared with the top).
+The bank rebuilt on it buffered 128 inputs and ended at setup +13.9 ps at
+SS and hold +4.3 ps at FF, and its sign-off run failed ``electrical`` again,
+this time on slew:
+
+.. code-block:: text
+
+   slew at SS: 32 pins over, worst u_table.slot[17].u_gate.u_icg/SE 0.373 ns (at most 0.32)
+
+The 32 pins are the clock gates' SE pins on ``test_mode``, which one BUFx2
+port buffer now drove across the partition. The flow holds ``test_mode``
+at 0 by case analysis, so its timer propagates no slew on that net and
+``repair_design`` never sized the buffer; before the change the port itself
+drove the net, through the BUFx4 that the constraints assume outside it.
+
+Commit 2ecc1f7 gives a net with more than 8 loads a BUFx8 instead
+(``PORT_BUFFER_WIDE`` in ``flow/route.mk``) and raises the ECO stage's hold
+margin from 5 to 10 ps, so that the 4 to 6 ps that flat timing at the top
+can cost a partition's hold is covered. The bank rebuilt from synthesis at
+that commit (``make gds-bank abstract-routed-bank``, the flow's thread
+counts): clock tree 33 s, global route 35 s, detailed route 860 s with 0
+violations, ECO 521 s (14 new or resized cells, route clean), final stage:
+
+.. code-block:: text
+
+   final: cells 21238
+   final: hold_buffers 442
+   final: cell_area_um2 2759.4
+   final: setup_wns_ss_ps 14.4
+   final: hold_wns_ss_ps 17.4
+   final: hold_wns_ff_ps 10.2
+
+``make signoff-bank`` (``signoff run signoff/sbs_bank.toml``, 3 jobs on
+CPUs 12 to 14, beside the top's layout) then passed every check in 557 s:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 158 s
+   PASS  slack        36 of 36 items passed, 159 s
+   PASS  drc          3 of 3 items passed, 557 s
+   figures: synth_cells=20602 die_area_um2=6508.5 core_area_um2=6198.7 cell_area_um2=2759.4 wire_length_um=1.2841e+05 power_mw=22.092 period_ns=0.941 setup_slack_ns=0.014376 hold_slack_ns=0.010181 timed_endpoints=8820 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS sbs_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The run was not made with ``--record``, so ``runs/signoff.csv`` keeps the
+partition's baseline of the earlier run. Scan shift, four-state reset and
+flat timing with the top had not been run on this netlist when it was
+recorded here.
