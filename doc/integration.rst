@@ -139,7 +139,10 @@ no budget against a clock (see `Resets`_), and ``scan_en`` and
 clock runs at 10 ns, and the scan ports get 5 ns each way.
 
 Each bank partition input gets 650 ps of the cycle from the top, and the
-partition keeps the other 291 ps for its port buffer and register. Its
+partition keeps the other 291 ps for its port buffer and register. Each
+partition input whose net meets logic drives one buffer of its own beside
+its pin, a BUFx2, or a BUFx8 where the net has more than 8 loads (the
+32 clock-gate test enables on ``test_mode``). Its
 outputs have the same budget, and its scan ports get half the cycle because
 the chains pass from partition to partition with no register between.
 A partition input changes no earlier than 25 ps after the mean clock
