@@ -148,7 +148,7 @@ $(ECO_PNR)/$(1)/1_patch.odb: $(ECO_PNR)/$(1)/patch.txt eco/eco_place.tcl $(eco_$
 	  $(ECO_OPENROAD) $(eco_$(1)_place_script) 2>&1 | tee $$(@D)/logs/1_patch.log
 	@mv $$@.tmp $$@
 
-$(ECO_PNR)/$(1)/2_route.odb: $(ECO_PNR)/$(1)/1_patch.odb eco/eco_route.tcl scripts/eco_attempts.sh
+$(ECO_PNR)/$(1)/2_route.odb: $(ECO_PNR)/$(1)/1_patch.odb eco/eco_route.tcl flow/eco_restart.tcl scripts/eco_attempts.sh
 	@echo "eco: $(1) detailed route"
 	@set -o pipefail; env INPUT_ODB=$$< OUTPUT_ODB=$$@.tmp REPORTS=$$(@D)/reports SET_RC=$(SET_RC) \
 	  RESTART_NETS=$$(@D)/reports/eco_restart_nets.txt $(eco_$(1)_env) $(eco_route) \

@@ -118,21 +118,12 @@ foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
     dict set touched $name $net
   }
 }
+
 # Drop the wires of the nets whose pins lost their access points in an
-# earlier attempt of this stage (see the route below)
-if {[file exists $::env(RESTART_NETS)]} {
-  set file [open $::env(RESTART_NETS)]
-  foreach name [split [string trim [read $file]] "\n"] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "eco: no net $name from $::env(RESTART_NETS)"
-    }
-    if {![dict exists $touched $name]} {
-      puts "eco: reroute $name, whose pin had no access point in an earlier attempt"
-      dict set touched $name $net
-    }
-  }
-  close $file
+# earlier attempt of this stage
+source [file join [file dirname [info script]] eco_restart.tcl]
+dict for {name net} [restart_nets $block] {
+  dict set touched $name $net
 }
 dict for {name net} $touched {
   puts "eco: reroute $name"
@@ -149,41 +140,7 @@ global_connect
 # Route the dropped nets again
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# Start again after a stop on a pin without access
-# On a routed database the router can stop with DRT-1231 (a pin without an
-# access point) on a net that the ECO did not touch. A second detailed_route
-# in this session routed the whole top again (21,948 violations at its first
-# iteration), so the nets of those pins are listed in RESTART_NETS and the
-# stage exits with status 3: scripts/eco_attempts.sh then runs it again from
-# its input database, with those nets' wires destroyed as well.
-utl::teeStringBegin
-set failed [catch {
-  detailed_route -droute_end_iter $::env(END_ITERATION) -save_guide_updates -verbose 1 \
-    -output_drc $reports/eco_drc.rpt
-} message]
-set output [utl::teeStringEnd]
-if {$failed} {
-  set nets {}
-  foreach {- pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output] {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco: no net on pin $pin from DRT-1231"
-    }
-    set name [[$iterm getNet] getName]
-    if {[lsearch -exact $nets $name] < 0} {
-      lappend nets $name
-    }
-  }
-  if {[llength $nets] == 0} {
-    error "eco: detailed route failed: $message"
-  }
-  set file [open $::env(RESTART_NETS) a]
-  foreach name $nets {
-    puts "eco: the route stopped on DRT-1231 at a pin of $name"
-    puts $file $name
-  }
-  close $file
-  exit 3
-}
+# Route the dropped nets, or start again after a stop on a pin without access
+route_or_restart $block $reports
 
 write_db $::env(OUTPUT_ODB)

@@ -66,7 +66,7 @@ $(eval $(call route_stage,sbs_bank,12_detail_route,11_global_route,flow/detail_r
 # An ECO stage that stops on a pin without access runs again from its input
 # database (scripts/eco_attempts.sh)
 sbs_bank_13_eco_openroad := scripts/eco_attempts.sh $(ROUTE_OPENROAD)
-$(eval $(call route_stage,sbs_bank,13_eco,12_detail_route,flow/eco_hold.tcl,$(bank_eco),$(PNR)/sbs_bank/12_detail_route.spef scripts/eco_attempts.sh))
+$(eval $(call route_stage,sbs_bank,13_eco,12_detail_route,flow/eco_hold.tcl,$(bank_eco),$(PNR)/sbs_bank/12_detail_route.spef flow/eco_restart.tcl scripts/eco_attempts.sh))
 $(eval $(call route_stage,sbs_bank,final,13_eco,flow/finish.tcl,$(bank_finish),$(PNR)/sbs_bank/eco_drc.ok))
 
 # Extract a routed level for the ECO
@@ -165,7 +165,7 @@ sbs_13_eco_threads := $(TOP_ROUTE_THREADS)
 $(eval $(call route_stage,sbs,10_cts,9_place,flow/cts_top.tcl,$(top_cts),$(TOP_FAST_VIEW) flow/clock_balance.tcl flow/clock_trunk.tcl flow/port_buffers.tcl))
 $(eval $(call route_stage,sbs,11_global_route,10_cts,flow/route_top.tcl,$(top_route),$(TOP_FAST_VIEW)))
 $(eval $(call route_stage,sbs,12_detail_route,11_global_route,flow/detail_route.tcl,$(top_detail_route),$(TOP_FAST_VIEW)))
-$(eval $(call route_stage,sbs,13_eco,12_detail_route,flow/eco_hold_top.tcl,$(top_eco),$(TOP_FAST_VIEW) $(PNR)/sbs/12_detail_route.spef flow/eco_hold.tcl scripts/eco_attempts.sh))
+$(eval $(call route_stage,sbs,13_eco,12_detail_route,flow/eco_hold_top.tcl,$(top_eco),$(TOP_FAST_VIEW) $(PNR)/sbs/12_detail_route.spef flow/eco_hold.tcl flow/eco_restart.tcl scripts/eco_attempts.sh))
 # The top's final views are written even when the ECO's route leaves a
 # violation, which sign-off's routing check then reports, so that a whole
 # sign-off run still judges everything else. The bank stops instead.
