@@ -210,3 +210,107 @@ The following steps were not run: the bank's detailed route, its final
 views and sign-off, the top's patch on its routed database (including the
 scan hook-up of the new flops, which the new script keeps from the first
 patch but has not run), and the equivalence check.
+
+The ECO on the signed-off bank
+------------------------------
+
+The ECO stage ran on the bank of commit 2ecc1f7 after that bank's SIGNOFF
+PASS (``make eco-final-bank eco-gds-bank eco-abstract-bank ECO_THREADS=1
+ECO_CPUS=14``, one thread beside the top's route). The patch added 261
+cells and took 18 spares (279 nets, 1,672 pins, none removed). The detailed
+route started at 6,340 violations and ended at 0, and the final stage read
+setup +6.5 ps at SS and hold +8.4 ps at FF. ``signoff run
+signoff/sbs_bank_eco.toml -j 1`` then failed:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 77 s
+   FAIL  equiv        5 of 6 items passed, 323 s
+         fail registers: 93 of 2065 registers' next states differ from the synthesised netlist: u_tree.stage2_index[10], ...
+   FAIL  rtl          5 of 6 items passed, 973 s
+   FAIL  gatesim      8 of 10 items passed, 1300 s
+         fail final/test=ties: ... BENCH FAIL 9 errors
+         fail final/test=classes: ... BENCH FAIL 20 errors
+   PASS  goals        2 of 2 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL sbs_bank_eco (not signed off): 26 passed; failed: gatesim, equiv, rtl, record
+
+Slack, electrical, routing, DRC, LVS and the frozen pins, pin order and
+outline passed. The sign-off counted 457 cells added (goal 534), 0 removed,
+103 resized, 17 moved and 15,442 nets rerouted, so the route redrew most of
+the partition. The 93 registers are ``u_tree.stage2_index`` and
+``u_tree.stage2_priority``, which the stage 1 trees load. The ``ties`` run
+shows the fault on the gate netlist::
+
+   ERROR cycle 389 candidate for link 3: got slot 152 ts 4095 pri 0, expected slot 232 ts 4095 pri 1
+
+With equal timestamps the class-0 cell won. The patch finds each compare
+in the frozen netlist by its value on 4,096 vectors, and drew the shared
+part of the vectors by bus bit. The stage 1 timestamps are packed in one
+bus (``u_tree.stage1_timestamp``, 12 bits a node), so two nodes never tied
+on the vectors, and the patch took nets that equal the compare everywhere
+except on a tie. Its own check against the patched netlist passed for the
+same reason. ``eco/cone_patch.py`` now draws the shared words by 12-bit
+field and stops when any compare ties on fewer than 1 in 16 vectors. A
+copy with the vectors drawn by bus bit as before stops at that check::
+
+   cone_patch: FAIL, stage1_tree[0].stage1_group[0] older_1_0 ties on only 3 of 4096 vectors
+
+With
+those vectors the patch finds 91 compares as nets, 57 taken into other
+gates and 1 only deeper, and then stops::
+
+   cone_patch: FAIL, no cell gives the class side of _21049_ for stage1_tree[7].stage1_group[1] older_3_0
+
+That compare lies inside an OA221 (``_21049_``) with no net of its own,
+and its class side is a function of four inputs that no single cell gives.
+Two of the kept pins also carry other compares (``older_2_0`` and
+``older_1_0``) that the patch rewires, and the class side had been built
+from frozen nets of the same value, which read those compares unpatched.
+The deep takers are now patched after every other compare, read their kept
+pins as rewired, and, where no single cell fits, build the class side as
+two halves joined by an AO22 on the first class bit. The patch then ends::
+
+   cone_patch: 91 compares have a net of their own, 57 are taken into other gates, 1 deeper, 0 found in no way
+   cone_patch: 157 majority gates, 59 rebuilt compares and 1 deep takers patched, 300 cells in all, 751 pins moved
+   cone_patch: all 2471 sinks of the patched database match the patched netlist on 4096 vectors
+
+That check is a simulation on vectors, not a proof. The top's preview
+(``make eco-preview-top``) also passes it on its 10,605 sinks, with 127
+cells added. The sign-off's ``record`` item also needs a row for
+``sbs_bank_eco`` in ``runs/signoff.csv``, written by a run with
+``--record`` once the rest passes.
+
+The ECO stage was run again on the same signed-off bank with that patch
+(``make eco-final-bank eco-gds-bank eco-abstract-bank ECO_THREADS=3
+ECO_CPUS=12-14``). Global route and repair read setup +2.2 ps at SS and hold
++6.3 ps at FF on estimates. The detailed route started at 6,410 violations
+and ended at 0, and the final stage read setup -15.0 ps at SS (TNS -61.1 ps)
+and hold +0.6 ps at FF. ``signoff run signoff/sbs_bank_eco.toml -j 8``:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 48 s
+         fail setup/func/SS: -0.014955 ns, candidate_link_q[0]$_DFF_P_/QN to u_tree.candidate_index[0]$_DFF_P_/D; 10 of 4322 endpoints miss
+   OPEN  equiv        5 of 6 items passed, 70 s
+         fail registers: 5 of 2065 registers' next states differ from the synthesised netlist: u_tree.stage2_index[44], u_tree.stage2_index[45], u_tree.stage2_index[47], u_tree.stage2_timestamp[142], u_tree.stage2_timestamp[143]
+   OPEN  rtl          5 of 6 items passed, 103 s
+   FAIL  gatesim      10 of 11 items passed, 160 s
+         fail pending/*: nothing fails under the pending row sbs_bank_eco:gatesim: remove the row
+   FAIL  goals        1 of 2 items passed, 0 s
+         fail cells_added: 561 (at most 534)
+   SIGNOFF FAIL sbs_bank_eco (not signed off): 24 passed; failed: gatesim, slack, goals; open: equiv, rtl, record
+
+The gate-level bench now passes every run, ``ties`` and ``classes``
+included, so its pending row was removed. The registers that differ fell
+from 93 to 5, all of one stage 2 node (node 11: index bits 44 to 47 and
+timestamp bits 142 and 143), so one compare of that node's stage 1 group
+still takes a term that agrees with the RTL on all 4,096 vectors but not on
+every input. Which input that is, the sign-off's equivalence points do not
+say; a counterexample from a formal check of that one cone is the next
+step. Setup misses by 15.0 ps on the selection path through the patched
+trees, where the global route had read +2.2 ps, because the route redrew
+most of the partition. The patch itself added 300 cells, and the sign-off
+counts 561 added against the goal of 534; the rest come from the ECO
+stage's repair, and were not broken down. None of these was fixed in this
+session.

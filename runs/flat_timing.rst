@@ -373,3 +373,53 @@ FF, hold -37.6 ps at SS and -50.5 ps at FF (-54.9 ps in shift mode), and
 bank-to-top hold -37.7 ps at FF. The top alone misses setup by 29.7 ps on
 another path (``u_dispatch.dispatch_eligible``); the cost of the partition
 pin on the new worst path was not measured.
+
+Bank on its 25 ps input hold budget, top before its ECO (commit 2ecc1f7)
+-----------------------------------------------------------------------
+
+The first flat run of a partition on the 25 ps input hold budget and its
+port buffers timed the signed-off bank of commit 2ecc1f7 with the top's
+final views made by hand from its detailed route, before any hold ECO (see
+the routing record). Summary, in ps:
+
+.. code-block:: text
+
+   figure              func_SS  func_TT  func_FF  shift_SS  shift_TT  shift_FF
+   setup_wns           -42.3    97.8     160.7    117.0     368.8     466.9
+   hold_wns            0.7      -3.2     -8.6     0.7       -3.2      -8.6
+   top_to_bank_setup   -42.3    97.8     160.7    4526.5    4628.1    4690.7
+   top_to_bank_hold    34.5     21.1     8.4      34.5      21.1      8.4
+   bank_to_top_hold    0.7      -3.2     -8.6     0.7       -3.2      -8.6
+   bank_to_bank_hold   171.3    121.1    89.4     171.3     121.1     89.7
+   unannotated         0        0        0        0         0         0
+   flat: FAIL
+
+Against ``make signoff`` at commit 937661f, bank-to-top hold at FF went
+from -11.5 to -8.6 ps and hold into and between the partitions now passes
+at every corner (top-to-bank hold +8.4 ps at FF, with the 25 ps budget).
+The worst hold endpoints are the top's own registers behind a partition
+(``u_bank_2/read_data[25]`` into ``u_output_rotator.beat_data[153]``),
+which the top's hold ECO repairs on the partition's views. The worst setup
+path is again ``u_dispatch.dispatch_link[0]`` into
+``u_bank_4/header_link_q[0]``:
+
+.. code-block:: text
+
+   528.1 ^ u_dispatch.dispatch_link[0]$_SDFF_PP1_/CLK
+   648.2 ^ u_dispatch.dispatch_link[0]$_SDFF_PP1_/QN (SDFHx1_ASAP7_75t_L)
+  1060.6 v place14104/Y (BUFx2_ASAP7_75t_L)     slew 86.9
+  1159.7 v place14103/Y (BUFx2_ASAP7_75t_L)     slew 84.3
+  1261.6 v place14102/Y (BUFx2_ASAP7_75t_L)     slew 114.3
+  1362.6 v u_bank_4/hold2430/Y (BUFx2_ASAP7_75t_R)
+  1387.7 v u_bank_4/port_buffer_16/Y (BUFx2_ASAP7_75t_L)
+
+The launch register hangs on the north tap at 528 ps while the partition's
+registers are clocked at about 420 ps, and the net crosses the die on three
+BUFx2 repeaters of about 100 ps each before the partition's own hold
+buffer (101 ps with a 114 ps input slew). Timed alone through the
+partition view's single setup value, the top does not list that path
+among its misses (its one setup miss is in the write rotator). Giving
+the view's inputs a tighter slew limit than the kit's 320 ps, so that the
+top's repair sizes those repeaters up, and a tap for the dispatch
+registers nearer the partitions' arrival are the fixes to try next; neither
+was run in this session.

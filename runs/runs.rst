@@ -417,6 +417,42 @@ is named in the last column.
      - 0
      - 2,759.4
      - ``sbs_bank_route.rst``
+   * - sbs
+     - detailed route to iteration 7 on the signed-off partition (commit 2ecc1f7), extracted
+     - -6.8
+     - -6.8
+     - -1.9
+     - 0
+     - 23
+     - 6,295.4
+     - ``sbs_route.rst``
+   * - sbs
+     - ECO stage after it (slacks are the repair's own estimates), stopped in its route at 34 violations after seven iterations
+     - +5.8
+     - -
+     - +5.0
+     - -
+     - 34
+     - -
+     - ``sbs_route.rst``
+   * - sbs_bank
+     - service-class ECO on the signed-off bank, final views; sign-off failed equiv (93 registers), rtl and gatesim
+     - +6.5
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 2,804.9
+     - ``eco_bank.rst``
+   * - sbs_bank
+     - service-class ECO with tie-covering vectors (commit 530a237), final views; sign-off failed slack, goals, 5 registers in equiv
+     - -15.0
+     - -61.1
+     - +0.6
+     - 0
+     - 0
+     - 2,814.9
+     - ``eco_bank.rst``
 
 The placement entry checks, seen failing on purpose, are recorded in
 ``place_entry_checks.rst``.

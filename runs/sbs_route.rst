@@ -976,3 +976,105 @@ top: port-register skew and the clock slew on every pin are within their
 limits at each corner, where the run at commit 937661f had 107 port
 registers outside the bound at SS and 4 pins over the clock slew limit.
 One pin misses the slew limit by 0.6 ps at FF.
+
+Rebuild on the signed-off partition (commit 2ecc1f7)
+----------------------------------------------------
+
+The machine was replaced again, so both levels were rebuilt from synthesis
+at commit 2ecc1f7 with the flow's thread counts (``make gds-bank
+abstract-routed-bank``, then ``make gds-top``). The top now reads the views
+of the partition that passed its own sign-off (``sbs_bank_route.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage of the top
+     - time
+     - setup WNS at SS
+     - hold WNS at FF
+     - router violations
+   * - clock tree
+     - 150 s
+     - +10.3 ps
+     - +8.6 ps
+     - -
+   * - global route (no overflow, 20.5% of the resources used)
+     - 373 s
+     - -52.7 ps (estimate)
+     - +9.8 ps
+     - -
+   * - detailed route, iterations 0 to 7, extracted
+     - 6,228 s
+     - -6.8 ps (1 endpoint)
+     - -1.9 ps
+     - 23
+
+By iteration the detailed route (14 threads, peak 32.6 GB) went:
+
+.. code-block:: text
+
+   iteration   0      1      2      3    4    5   6   7
+   violations  20,728 3,772  2,899  265  100  29  26  23
+   minutes     15     22     18     15   9    14  5   4
+
+The 23 left are 13 metal spacing and 10 shorts. The run at commit c9ec67e
+left 35, with setup +2.4 ps and hold -12.3 ps at FF (138 endpoints) before
+its ECO. Here the ECO stage's repair changed 22 cells, against 81 then.
+Which of the partition's changes (its port buffers, or its timing views)
+moved the top's hold was not traced.
+
+The ECO stage's repair resized 11 cells to a faster threshold and added one
+buffer (setup +5.8 ps at SS, its own estimate) and 10 hold buffers (hold
++5.0 ps at FF), then took 3,105 fill cells out around the 22 new or resized
+cells. Its route hit no DRT-1231 this time, so the restart from the input
+database was not exercised. The router read back the routed top at 1,532
+violations and came down slowly:
+
+.. code-block:: text
+
+   iteration   0      1      2      3   4   5   6
+   violations  1,532  1,169  1,151  54  40  35  34
+   minutes     14     14     10     14  14  16  14
+
+It was stopped in iteration 7, after 1 hour 50 minutes, as not converging
+within the session, so this run has no ECO database, final views of the
+flow or GDS of the top either.
+
+Sign-off checks and flat timing on that detailed route
+------------------------------------------------------
+
+As at commit c9ec67e, the final stage's script (``flow/finish.tcl``,
+8 threads) was run by hand on the detailed route's database, outside the
+flow's stages, and its views were judged by ``signoff run signoff/sbs.toml
+--only slack,clocks,electrical,routing -j 6`` (no verdict). The final
+stage read 36,027 cells, setup -6.8 ps at SS and hold -1.9 ps at FF, with
+no hold ECO:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 94 s
+   OPEN  slack        33 of 36 items passed, 94 s
+         fail setup/func/SS: -0.00675 ns, u_write_rotator.source_select[51]$_DFF_P_/QN to u_write_rotator.write_data[394]$_DFF_P_/D; 1 of 18814 endpoints miss
+         fail hold/func/FF: -0.001918 ns, g_ingress[5].u_ingress.stage_data[27]$_SDFF_PN0_/QN to g_ingress[5].u_ingress.g_slot[1].slot_data[27]$_DFF_P_/D; 2 of 18811 endpoints miss
+         fail hold/shift/FF: the same 2 endpoints
+   PASS  clocks       16 of 16 items passed, 462 s
+   OPEN  routing      4 of 7 items passed, 531 s
+         fail rules/Metal_Spacing/M3: 12 ...
+         fail rules/Short/M3: 10 ...
+
+The electrical check passes whole (one pin 0.6 ps over the slew limit at
+commit c9ec67e), and the clock check passes again. Every one of the 22
+violations left is an M3 spacing or short between a signal and VDD or VSS,
+for example ``VSS and net17909 at 436.221 89.124 um`` and ``VDD and
+clknet_0_u_route_table.entry_clk[62] at 113.841 205.470 um``. The top's
+grid joins the M2 rails straight to the M7 straps (``flow/pdn_top.tcl``),
+so every rail crossing under a strap carries an M3 to M6 via stack, and
+the last violations of each run sit at those stacks. The ECO stage's route
+spent its last hour on the same kind. Thinning those stacks (joining fewer
+rails under each strap, or keeping signals off M3 next to them) is the
+next change to judge at the router's first iterations. That was not tried
+in this session.
+
+Flat timing on the same hand-made views (``make flat-timing`` with
+``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` set to them) is recorded in
+``flat_timing.rst``.

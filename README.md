@@ -13,37 +13,30 @@ eight oldest-first selection trees.
 ![Routed top level: eight partitions in two rows, link logic in the west and east regions](runs/sbs_route.png)
 
 The design is **not signed off**. Both levels are synthesized at full size
-and placed on the designed floorplan. `make signoff` rebuilt both levels
-from a clean checkout to GDS at commit 937661f and ran every check
-(`runs/make_signoff.rst`): the bank passes its whole sign-off run (SIGNOFF
-PASS), and the top, whose router was stopped after three iterations and
-which had no hold ECO, ends SIGNOFF OPEN with every miss in
-`signoff/pending`; the result of `make signoff` is OPEN. The flow has
-changed since: the top runs on a clock trunk with a tap of its own for the
-merge, is placed at a target density of 0.35, routed without an iteration
-cap, and mended by a hold and setup ECO on the routed database, from which
-its final views now come. Run stage by stage, the placement at 0.35 routed
-to 2 violations and ended at setup -32.8 ps at SS and hold -13.5 ps at FF
-(`runs/sbs_route.rst`); with the merge's own tap the router was down to 16
-violations after six iterations when the run was lost. No sign-off run has
-seen the top of this flow yet. Rebuilt at commit c9ec67e with the
-partition's inputs on a 25 ps hold budget, the top's detailed route came
-to 35 violations after eight iterations and timed, extracted, at setup
-+2.4 ps at SS and hold -12.3 ps at FF before its ECO; the ECO's route then
-routed the whole top again after a pin-access error and was stopped at 631
-violations, so that run has no final views of the top. Final views made
-by hand from its detailed route passed the sign-off's clock check and met
-setup at every corner, with hold -12.3 ps at FF and one pin 0.6 ps over
-the slew limit (`signoff run --only slack,clocks,electrical`,
-`runs/sbs_route.rst`).
+and placed on the designed floorplan. The bank partition, rebuilt from
+synthesis at commit 2ecc1f7, passes its whole sign-off run (SIGNOFF PASS,
+setup +14.4 ps at SS, hold +10.2 ps at FF, `runs/sbs_bank_route.rst`). The
+top has not passed one. The last whole sign-off run of the top, in
+`make signoff` at commit 937661f, ended SIGNOFF OPEN with every miss in
+`signoff/pending` (`runs/make_signoff.rst`). Rebuilt at commit 2ecc1f7 on
+the signed-off partition, the top's detailed route left 23 violations
+after its iteration 7 and timed, extracted, at setup -6.8 ps at SS (one
+endpoint) and hold -1.9 ps at FF. Its hold and setup ECO then repaired both
+on estimates, but its route came down only to 34 violations in seven
+iterations and was stopped, so that run has no ECO database, GDS or
+sign-off verdict of the top (`runs/sbs_route.rst`). Final views made by
+hand from that detailed route passed the sign-off's clock and electrical
+checks, missed setup by 6.75 ps and hold by 1.9 ps, and showed 22 routing
+violations, every one between a signal and a supply at the grid's M3 via
+stacks (`signoff run --only slack,clocks,electrical,routing`).
 Only a SIGNOFF PASS at both levels signs the design off.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 941 ps | bank routed, extracted: +19.3 ps setup; top routed, extracted: -57.6 ps (16 endpoints); flat: -57.6 ps; top on the clock trunk at global route: -34.4 ps (an estimate); top placed at density 0.35 and routed without a cap, final views: -32.8 ps; top rebuilt at commit c9ec67e, detailed route to iteration 7 (35 violations), extracted, before its ECO: +2.4 ps | `make signoff` at commit 937661f, `runs/make_signoff.rst`; flow of commit 21fd0ac, the stage-by-stage run and the layout steps of `make signoff` at commit c9ec67e in `runs/sbs_route.rst` |
-| hold at SS and FF | met | bank +4.1 ps at FF, +21.5 ps at SS; top routed, no hold ECO: -19.5 ps at FF (40 endpoints), -17.8 ps at SS; flat bank-to-top -11.5 ps at FF; top on the clock trunk at global route: +9.1 ps at FF (an estimate); top placed at density 0.35 and routed without a cap, no hold ECO, final views: -13.5 ps at FF (16 endpoints); bank at commit c9ec67e (input hold budget 25 ps), final stage: +6.0 ps at FF; top at commit c9ec67e, detailed route before its ECO: -12.3 ps at FF (138 endpoints) | `make signoff` at commit 937661f; flow of commit 21fd0ac, the stage-by-stage run and the layout steps of `make signoff` at commit c9ec67e in `runs/sbs_route.rst` |
+| core clock at SS (0.63 V, 100 C) | 941 ps | bank routed, extracted: +19.3 ps setup; top routed, extracted: -57.6 ps (16 endpoints); flat: -57.6 ps; top on the clock trunk at global route: -34.4 ps (an estimate); top placed at density 0.35 and routed without a cap, final views: -32.8 ps; top rebuilt at commit c9ec67e, detailed route to iteration 7 (35 violations), extracted, before its ECO: +2.4 ps; bank at commit 2ecc1f7, sign-off: +14.4 ps; top rebuilt on it, detailed route to iteration 7 (23 violations), before its ECO, sign-off on hand-made final views: -6.75 ps (1 endpoint); flat: -42.3 ps (top to bank) | `make signoff` at commit 937661f, `runs/make_signoff.rst`; flow of commit 21fd0ac, the stage-by-stage run and the layout steps of `make signoff` at commit c9ec67e in `runs/sbs_route.rst`; commit 2ecc1f7 in `runs/sbs_bank_route.rst`, `runs/sbs_route.rst` and `runs/flat_timing.rst` |
+| hold at SS and FF | met | bank +4.1 ps at FF, +21.5 ps at SS; top routed, no hold ECO: -19.5 ps at FF (40 endpoints), -17.8 ps at SS; flat bank-to-top -11.5 ps at FF; top on the clock trunk at global route: +9.1 ps at FF (an estimate); top placed at density 0.35 and routed without a cap, no hold ECO, final views: -13.5 ps at FF (16 endpoints); bank at commit c9ec67e (input hold budget 25 ps), final stage: +6.0 ps at FF; top at commit c9ec67e, detailed route before its ECO: -12.3 ps at FF (138 endpoints); bank at commit 2ecc1f7, sign-off: +10.2 ps at FF; top rebuilt on it, before its ECO, sign-off on hand-made final views: -1.9 ps at FF (2 endpoints); flat: -8.6 ps at FF, -3.2 ps at TT (bank to top) | `make signoff` at commit 937661f; flow of commit 21fd0ac, the stage-by-stage run and the layout steps of `make signoff` at commit c9ec67e in `runs/sbs_route.rst`; commit 2ecc1f7 in `runs/sbs_bank_route.rst`, `runs/sbs_route.rst` and `runs/flat_timing.rst` |
 | throughput | 1000 cells per 1000 cycles | 1000 | bench run `workload`, commit 08174e8 |
 | idle-link latency | at most 28 cycles | 24 (10 at best) | bench run `latency`, commit 08174e8 |
 | drops behind an obeying upstream | none | none, peak occupancy 244 of 256 | bench run `hotspot`, commit 08174e8 |
@@ -55,7 +48,7 @@ Only a SIGNOFF PASS at both levels signs the design off.
 | SRAM macros | 16 | 16 | `runs/sbs_bank_place.rst` |
 | first global route of the top | no overflow | no overflow, strips at most 40.4% used | `runs/sbs_place.rst` |
 | static IR drop | 1.0% partition, 2.0% top | bank 0.78%; top 1.95%, fed over its M9 pins (estimates: 2.5 mW per SRAM, typical-only SRAM model) | `signoff run` on each level, `make signoff` at commit 937661f |
-| DRC and LVS | clean | bank clean (no marker beyond a stock block's); top: 16 metal and via rules (32,875 V6 markers of its grid's via stacks among them) and 243 shorts of its unfinished route; top placed at density 0.35: the router left 2 violations after 64 iterations (DRC and LVS not run) | `make signoff` at commit 937661f; stage-by-stage run, `runs/sbs_route.rst` |
+| DRC and LVS | clean | bank clean (no marker beyond a stock block's); top: 16 metal and via rules (32,875 V6 markers of its grid's via stacks among them) and 243 shorts of its unfinished route; top placed at density 0.35: the router left 2 violations after 64 iterations (DRC and LVS not run); bank at commit 2ecc1f7: clean in its sign-off run; top at commit 2ecc1f7: 23 router violations after iteration 7, all M3 signal-to-supply at the grid's via stacks in the sign-off's routing check (DRC and LVS not run) | `make signoff` at commit 937661f; stage-by-stage run, `runs/sbs_route.rst`; commit 2ecc1f7, `runs/sbs_route.rst` |
 
 ## RTL freeze
 
@@ -124,50 +117,54 @@ applies to a copy, and `signoff/sbs_bank_eco.toml` and
 their bench, coverage and mutants. `make eco-bench` passes all 12 runs of
 the top's bench and all 5 of the bank's on the patched sources. The ECO
 stage on the routed databases (`make eco-place-bank` and the targets after
-it in `eco/eco.mk`) has run on the bank through global route only. Its
-patch adds the class terms behind each of the trees' 145 pair compares of
-the routed database: 279 cells added and none removed (goal 534), setup
-+4.1 ps at SS after repair on global-route estimates, and a match with the
-patched netlist at every register on 4,096 simulated vectors, which is no
-proof (`runs/eco_bank.rst`); counted on the synthesized top, the merge's
-patch adds 125 cells (goal 135). The ECO's routed databases, its sign-off
-and its hand-off views do not exist yet.
+it in `eco/eco.mk`) has run on the signed-off bank of commit 2ecc1f7 to
+final views, and its sign-off fails (`runs/eco_bank.rst`). The patch finds
+each of the trees' 145 pair compares in the routed database by its value on
+4,096 simulated vectors and adds the class terms behind it (300 cells,
+none removed). Its first form drew vectors on which the packed timestamps
+never tied, and the sign-off found 93 registers that differ from the
+patched RTL. With vectors that tie every compare, 5 registers of one stage
+2 node still differ, setup misses by 15.0 ps at SS after the route, and the
+sign-off counts 561 cells added against the goal of 534. The gate-level
+bench passes every run, ties and classes included. The top's patch has
+been previewed on its synthesized netlist only (127 cells). The top's ECO,
+both ECO sign-off passes and the hand-off views of the ECO do not exist
+yet.
 
 ## Open items
 
-- No sign-off run has seen the top of the current flow. The last one, in
-  `make signoff` at commit 937661f, left 4,217 router violations, so its
+- No sign-off run has seen a whole top of the current flow. The last one,
+  in `make signoff` at commit 937661f, left 4,217 router violations, so its
   routing, DRC and LVS checks failed; every miss of that run stands in
   `signoff/pending` with its figure (`runs/make_signoff.rst`).
-- The top's detailed route took 1 hour 53 minutes to its iteration 7 on
-  14 threads (32.5 GB at its peak, commit c9ec67e); the iterations after
-  it took up to 42.7 GB in an earlier run. Its last violations, in the run at density 0.35, were
-  scan-enable nets too close to a supply via stack at the output of a
-  BUFx16f repeater under an M7 strap.
-- A routed database read back into the router shows violations that the
-  route had not left (162 on the bank with no change at all), and the
-  router clears them in a few iterations; on the top, those iterations
-  once stopped with DRT-1231 (a pin without an access point); the ECO
-  stage's retry for it is the item below.
+- The top's detailed route took 1 hour 44 minutes to its iteration 7 on
+  14 threads (32.6 GB at its peak, commit 2ecc1f7) and left 23 violations.
+  The ECO stage's route then read it back at 1,532 and took about 14
+  minutes an iteration to come down to 34 in seven, so the router's last
+  violations, not timing, now keep the top from a final database. Its
+  last violations in an earlier run were scan-enable nets too close to a
+  supply via stack at the output of a BUFx16f repeater under an M7 strap.
+- An ECO stage that stops on DRT-1231 (a pin without an access point) now
+  runs again from its input database with that pin's net rerouted
+  (`scripts/eco_attempts.sh`). No run has hit the error since, so the
+  restart has run only on a stand-in command, and why an untouched flop's
+  scan-enable pin lost its access point in the run at commit c9ec67e is
+  not known.
 - Flat timing fails on the top of `make signoff` at commit 937661f
   (setup -57.6 ps at SS, hold -19.5 ps at FF, bank-to-top hold -11.5 ps).
-  The partition's inputs now have a 25 ps hold budget, a figure taken from
-  a register's clock-to-output and one repeater rather than measured on
-  the top's paths, which cut the hold buffers behind them from 458 to 160;
-  no flat run has seen it, and its output and setup budgets are unchanged.
-- The top's ECO stage: after the router stops on DRT-1231 (a pin without
-  an access point) its retry routes the whole top again instead of the
-  nets it names, and the cause of the lost access point is not known
-  (`runs/sbs_route.rst`).
-- The bank's hold margin at FF is 4.1 ps, less than the 4 to 6 ps that
-  flat timing with the top can cost, so flat timing may reopen it.
+  The partition's inputs have a 25 ps hold budget, a figure taken from a
+  register's clock-to-output and one repeater rather than measured on the
+  top's paths.
+- The bank's hold margin at FF is 10.2 ps after its ECO's margin was raised
+  to 10 ps, to cover the 4 to 6 ps that flat timing with the top can cost.
 - The top is fed over all its M9 supply pins in the sign-off's IR check,
   which is optimistic until the chip's bump map is known, and its drop of
   1.95% is close to its 2.0% share.
 - The top's grid now spaces the V6 cuts of its M2-to-M7 via stacks 46 nm
   apart (32,875 DRC markers at 34 nm before), which no sign-off run has
   seen yet.
-- The service-class ECO on the routed databases, its sign-off, and the
-  release have not been done.
+- The service-class ECO: the bank's patch still differs from the RTL at 5
+  registers and misses setup and its cell goal; the top's ECO on its
+  routed database, both ECO sign-offs and the release have not been done.
 - The eight bank instances are written out one by one in `rtl/sbs.sv`,
   because the flow scripts and reports use their names.
