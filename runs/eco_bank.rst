@@ -314,3 +314,45 @@ most of the partition. The patch itself added 300 cells, and the sign-off
 counts 561 added against the goal of 534; the rest come from the ECO
 stage's repair, and were not broken down. None of these was fixed in this
 session.
+
+The 5 registers of node 11 differ in the index and the top two timestamp
+bits only, so the missed inputs are candidates whose timestamps agree in
+their low 10 bits and differ in the top two (a quarter or half the range
+apart). The field-wise vectors chose one pool for all 12 bits of a field,
+so they never drew such a pair. The top two bits of each field now draw
+their pool apart from the low bits, and the patch's check also stops when a
+compare lies whole quarters apart on fewer than 1 in 16 vectors. With the
+vectors of the run above that check fails::
+
+   cone_patch: FAIL, leaf_group[0] older_1_0 ties on 1020 and lies whole quarters apart on 1 of 4096 vectors
+
+On the new vectors one more compare is found only deeper (56 taken into
+other gates, 2 deeper), and the patch adds 305 cells. The ECO stage was run
+a third time on the same bank (``ECO_THREADS=8 ECO_CPUS=4-11``): global
+route setup +4.4 ps, detailed route 6,513 violations at its first
+iteration and 0 at its end, final setup +4.1 ps at SS and hold +0.5 ps at
+FF. ``signoff run signoff/sbs_bank_eco.toml -j 8``:
+
+.. code-block:: text
+
+   FAIL  slack        36 of 37 items passed, 44 s
+         fail pending/*: nothing fails under the pending row sbs_bank_eco:slack: remove the row
+   FAIL  equiv        6 of 7 items passed, 66 s
+         fail pending/*: nothing fails under the pending row sbs_bank_eco:equiv: remove the row
+   FAIL  rtl          6 of 7 items passed, 100 s
+         fail pending/*: nothing fails under the pending row sbs_bank_eco:rtl: remove the row
+   PASS  gatesim      10 of 10 items passed
+   OPEN  goals        1 of 2 items passed, 0 s
+         fail cells_added: 572 (at most 534)
+   figures: ... cell_area_um2=2815.8 ... setup_slack_ns=0.004149 hold_slack_ns=0.000503 ...
+   SIGNOFF FAIL sbs_bank_eco (not signed off): 25 passed; failed: equiv, rtl, slack; open: goals, record
+
+Every check of the partition now passes but the cell goal: equivalence
+with the patched netlist and the RTL, every slack, the gate-level bench,
+DRC, LVS and the frozen pins, pin order and outline. The three FAIL lines
+only ask for the pending rows of the earlier runs to be removed, which
+was done. The sign-off counts 572 cells added against the goal of 534,
+the patch's own 305 and the rest from the ECO stage's repair and route,
+not broken down. The hold margin at FF is 0.5 ps. The top's preview on
+the same vectors matches all 10,605 sinks with 128 cells added. The top's
+ECO has not been run on these partition views.

@@ -453,6 +453,15 @@ is named in the last column.
      - 0
      - 2,814.9
      - ``eco_bank.rst``
+   * - sbs_bank
+     - service-class ECO with vectors a quarter range apart too (commit 92c4bc0), final views; sign-off passes every check but its cell goal (572 of 534)
+     - +4.1
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 2,815.8
+     - ``eco_bank.rst``
 
 The placement entry checks, seen failing on purpose, are recorded in
 ``place_entry_checks.rst``.

@@ -118,16 +118,16 @@ their bench, coverage and mutants. `make eco-bench` passes all 12 runs of
 the top's bench and all 5 of the bank's on the patched sources. The ECO
 stage on the routed databases (`make eco-place-bank` and the targets after
 it in `eco/eco.mk`) has run on the signed-off bank of commit 2ecc1f7 to
-final views, and its sign-off fails (`runs/eco_bank.rst`). The patch finds
-each of the trees' 145 pair compares in the routed database by its value on
-4,096 simulated vectors and adds the class terms behind it (300 cells,
-none removed). Its first form drew vectors on which the packed timestamps
-never tied, and the sign-off found 93 registers that differ from the
-patched RTL. With vectors that tie every compare, 5 registers of one stage
-2 node still differ, setup misses by 15.0 ps at SS after the route, and the
-sign-off counts 561 cells added against the goal of 534. The gate-level
-bench passes every run, ties and classes included. The top's patch has
-been previewed on its synthesized netlist only (127 cells). The top's ECO,
+final views (`runs/eco_bank.rst`). The patch finds each of the trees' 145
+pair compares in the routed database by its value on 4,096 simulated
+vectors and adds the class terms behind it (305 cells, none removed). Its
+vectors first never tied the packed timestamps (93 registers differed
+from the patched RTL in the sign-off), then never put two candidates a
+quarter or half the range apart (5 registers). With vectors that cover
+both, the ECO bank's sign-off passes every check, equivalence, slack (setup
++4.1 ps at SS, hold +0.5 ps at FF), the gate-level bench, DRC and LVS
+included, except its cell goal: 572 cells added against 534. The top's patch has
+been previewed on its synthesized netlist only (128 cells). The top's ECO,
 both ECO sign-off passes and the hand-off views of the ECO do not exist
 yet.
 
@@ -163,8 +163,9 @@ yet.
 - The top's grid now spaces the V6 cuts of its M2-to-M7 via stacks 46 nm
   apart (32,875 DRC markers at 34 nm before), which no sign-off run has
   seen yet.
-- The service-class ECO: the bank's patch still differs from the RTL at 5
-  registers and misses setup and its cell goal; the top's ECO on its
-  routed database, both ECO sign-offs and the release have not been done.
+- The service-class ECO: the bank's ECO misses only its cell goal (572
+  cells added against 534) and has 0.5 ps of hold margin at FF; the top's
+  ECO on its routed database, its sign-off, the ECO's hand-off views and
+  the release have not been done.
 - The eight bank instances are written out one by one in `rtl/sbs.sv`,
   because the flow scripts and reports use their names.
