@@ -105,7 +105,12 @@ eco_sbs_env := SDC=$(TOP_SDC) LIBS_SLOW="$(LIBS_SS) $(ECO_BANK_VIEWS)/sbs_bank_S
 # stage repairs after the route: 8.8 ps on the bank of commit 2ecc1f7
 # (+5.3 ps at global route, -3.5 ps final, one endpoint, with a margin of 5).
 eco_place := SETUP_MARGIN=12 HOLD_MARGIN=5 FILL_WINDOW=3
-eco_route := END_ITERATION=30 ROUTE_ATTEMPTS=3 FILL_CELLS="$(FILL_CELLS)"
+# The top's route runs the router's iterations 0 and 1 only, which route the
+# nets without wires and keep the rest, for the reason given at the frozen
+# top's ECO stage (flow/route.mk).
+eco_route := ROUTE_ATTEMPTS=3 FILL_CELLS="$(FILL_CELLS)"
+eco_sbs_bank_route := END_ITERATION=30
+eco_sbs_route := END_ITERATION=1
 eco_sbs_bank_place_script := eco/eco_place.tcl
 eco_sbs_place_script := eco/eco_place_top.tcl
 eco_sbs_inputs := $(ECO_BANK_VIEWS)/sbs_bank.lef
@@ -155,7 +160,7 @@ $(ECO_PNR)/$(1)/1_patch.odb: $(ECO_PNR)/$(1)/patch.txt eco/eco.mk eco/eco_place.
 $(ECO_PNR)/$(1)/2_route.odb: $(ECO_PNR)/$(1)/1_patch.odb eco/eco_route.tcl flow/eco_restart.tcl scripts/eco_attempts.sh
 	@echo "eco: $(1) detailed route"
 	@set -o pipefail; env INPUT_ODB=$$< OUTPUT_ODB=$$@.tmp REPORTS=$$(@D)/reports SET_RC=$(SET_RC) \
-	  RESTART_NETS=$$(@D)/reports/eco_restart_nets.txt $(eco_$(1)_env) $(eco_route) \
+	  RESTART_NETS=$$(@D)/reports/eco_restart_nets.txt $(eco_$(1)_env) $(eco_route) $(eco_$(1)_route) \
 	  scripts/eco_attempts.sh $(eco_$(1)_route_openroad) eco/eco_route.tcl 2>&1 | tee $$(@D)/logs/2_route.log
 	@mv $$@.tmp $$@
 
@@ -309,3 +314,31 @@ eco-compare-test: eco/compare_db.py eco/alter_db.py
 	    --report $(ECO_TEST)/pin_moved.txt; then \
 	  echo "eco-compare-test: a moved pin passed"; exit 1; fi
 	@echo "eco-compare-test: PASS, the counts match the changes made and a moved pin fails"
+
+# Checks of the ECO assembly
+# The frozen levels' targets run on the ECO's databases, each with its own
+# output folder, so that no result of the frozen design is overwritten.
+.PHONY: eco-flat-timing eco-scan-shift eco-four-state signoff-eco-bank signoff-eco-top
+eco_assembly := SIM_BANK_NETLIST=$(ECO_PNR)/sbs_bank/final.v SIM_TOP_NETLIST=$(ECO_PNR)/sbs/final.v \
+  NETLIST_SIM=$(ECO_DIR)/netlist_sim
+
+eco-flat-timing: $(ECO_PNR)/sbs/final.odb $(ECO_PNR)/sbs_bank/final.odb
+	$(MAKE) --no-print-directory flat-timing FLAT=$(ECO_DIR)/flat \
+	  FLAT_BANK_NETLIST=$(ECO_PNR)/sbs_bank/final.v FLAT_BANK_SPEF=$(ECO_PNR)/sbs_bank/reports/final.spef \
+	  FLAT_TOP_NETLIST=$(ECO_PNR)/sbs/final.v FLAT_TOP_SPEF=$(ECO_PNR)/sbs/reports/final.spef
+
+eco-scan-shift: $(ECO_PNR)/sbs/final.odb $(ECO_PNR)/sbs_bank/final.odb
+	$(MAKE) --no-print-directory scan-shift-bank $(eco_assembly)
+	$(MAKE) --no-print-directory scan-shift-top $(eco_assembly)
+
+eco-four-state: $(ECO_PNR)/sbs/final.odb $(ECO_PNR)/sbs_bank/final.odb
+	$(MAKE) --no-print-directory four-state-bank $(eco_assembly)
+	$(MAKE) --no-print-directory four-state-top $(eco_assembly)
+
+# Sign-off of each ECO level, with the frozen level's limits
+signoff-eco-bank: $(ECO_SYNTH)/sbs_bank/synth.v $(ECO_PNR)/sbs_bank/final.odb $(ECO_PNR)/sbs_bank/sbs_bank.gds
+	$(call signoff_level,sbs_bank_eco)
+
+signoff-eco-top: $(ECO_SYNTH)/sbs/synth.v $(ECO_PNR)/sbs/final.odb $(ECO_PNR)/sbs/sbs.gds \
+  $(ECO_BANK_VIEWS)/sbs_bank.lef $(ECO_PNR)/sbs_bank/sbs_bank.gds
+	$(call signoff_level,sbs_eco)

@@ -8,6 +8,9 @@
 # tree stage.
 rename repair_timing repair_timing_default
 proc repair_timing {args} {
+  if {"-setup" in $args && !$::load_slews_repaired} {
+    repair_load_slews
+  }
   if {$::env(HOLD_CELLS) ne ""} {
     unset_dont_use $::env(HOLD_CELLS)
   }
@@ -15,6 +18,130 @@ proc repair_timing {args} {
   if {$::env(HOLD_CELLS) ne ""} {
     set_dont_use $::env(HOLD_CELLS)
   }
+  if {"-hold" in $args} {
+    delay_hold_endpoints
+  }
+}
+
+# Put a delay cell ahead of each endpoint that the hold repair left
+# The repair inserted 6 hold buffers and left the input egress_fill[3] into
+# fill[3] at -1.6 ps at SS (RSZ-0064; -6.2 ps in sign-off's timing of the
+# detailed route): that register's leaf is clocked 81 ps after the
+# register that the input budgets refer to, and the path has 217 ps of
+# setup slack at SS. Each data pin still under HOLD_MARGIN ps of hold slack
+# at either corner, with more than HOLD_DELAY_SETUP ps of setup slack at
+# SS, gets a HOLD_DELAY_CELL ahead of it, beside its register.
+proc delay_hold_endpoints {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(HOLD_DELAY_CELL)]
+  if {$master eq "NULL"} {
+    error "eco: no master $::env(HOLD_DELAY_CELL)"
+  }
+  set pins [dict create]
+  foreach scene {slow fast} {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $::env(HOLD_MARGIN)] {
+      set pin [get_property $path endpoint]
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  set count 0
+  dict for {name pin} $pins {
+    set setup [get_property [find_timing_paths -path_delay max -scenes slow -to $pin] slack]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $setup <= $::env(HOLD_DELAY_SETUP)} {
+      puts "eco: $name left under the hold margin (setup slack $setup ps)"
+      continue
+    }
+    set inst [$iterm getInst]
+    set cell "hold_delay_[incr count]"
+    set delay [odb::dbInst_create $block $master $cell]
+    set net [odb::dbNet_create $block "${cell}_net"]
+    lassign [$inst getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    [$delay findITerm A] connect [$iterm getNet]
+    [$delay findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    puts "eco: $name gets $cell ($::env(HOLD_DELAY_CELL)), setup slack $setup ps before it"
+  }
+}
+
+# Buffer the loads whose slew is over the limit, ahead of the setup repair
+# The scan enables are held by case analysis in the functional mode, and
+# repair_design leaves a constant net alone, so the global route stage's
+# design repairs never saw them: on the routed top the ingress slots'
+# clock-gate test enables on test_mode stood at up to 325.9 ps at FF against
+# the kit's 320 ps (report eco_before_electrical), at the far end of 75 um of
+# wire from a BUFx16f, whose own output slew was within the limit. With the
+# enables free, repair_design on the routed parasitics left that net alone
+# as well (it buffered three other nets and no slew changed). So each net
+# with a load over the limit gets a LOAD_BUFFER at the centroid of those
+# loads, driving every load of the net within LOAD_RADIUS um of it; the
+# nets are routed again afterwards.
+set ::load_slews_repaired 0
+set ::load_buffers 0
+proc repair_load_slews {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set enables [get_ports {scan_en test_mode}]
+  unset_case_analysis $enables
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set by_net [dict create]
+  foreach line [split $text "\n"] {
+    if {[string first VIOLATED $line] < 0} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} [string trim $line] - name]} {
+      error "eco: unparsed slew line: $line"
+    }
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] != 1} {
+      error "eco: slew violation on $name, which is not one instance pin"
+    }
+    set net [get_full_name [get_nets -of_objects $pins]]
+    dict lappend by_net $net [sta::sta_to_db_pin $pins]
+  }
+  dict for {net iterms} $by_net {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] - x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $iterms]}]
+    set y [expr {$sum_y / [llength $iterms]}]
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction==input"] {
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] - px py
+      if {abs($px - $x) + abs($py - $y) <= $::env(LOAD_RADIUS) * $dbu} {
+        lappend loads $iterm
+      }
+    }
+    # The buffer is made in the database (insert_buffer stopped on a
+    # segmentation fault in this build); detailed placement legalizes it.
+    set master [[ord::get_db] findMaster $::env(LOAD_BUFFER)]
+    set name "load_buffer_[incr ::load_buffers]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set load_net [odb::dbNet_create $block "${name}_net"]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$block findNet $net]
+    [$buffer findITerm Y] connect $load_net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $load_net
+    }
+    puts [format "eco: %s: %d loads over the slew limit, %d loads on %s at (%.1f, %.1f) um" \
+      $net [llength $iterms] [llength $loads] $name [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  }
+  set_case_analysis 0 $enables
+  set ::load_slews_repaired 1
 }
 
 # Let the incremental global route end with overflow

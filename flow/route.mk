@@ -45,6 +45,9 @@ abstract-routed-bank: $(BANK_ROUTED_ABSTRACT)/sbs_bank.lef
 # One stage: $(call route_stage,DESIGN,STAGE,PREVIOUS,SCRIPT,SETTINGS,OTHER_INPUTS)
 # As in the placement stages, a stage reruns only when the checksum of its
 # script, constraints, settings, thread count or previous database changes.
+# DESIGN_STAGE_reports names reports that a later stage reads; they are
+# removed before the stage runs, so that a report of an earlier run is never
+# read as this run's.
 define route_stage
 $(PNR)/$(1)/$(2).sum: $(PNR)/$(1)/$(3).odb $(4) $(ROUTE_COMMON) $($(1)_inputs) $(6) FORCE
 	@mkdir -p $$(@D)/logs $$(@D)/reports
@@ -52,6 +55,7 @@ $(PNR)/$(1)/$(2).sum: $(PNR)/$(1)/$(3).odb $(4) $(ROUTE_COMMON) $($(1)_inputs) $
 
 $(PNR)/$(1)/$(2).odb: $(PNR)/$(1)/$(2).sum
 	@echo "pnr: $(1) $(2)"
+	@rm -f $($(1)_$(2)_reports)
 	@set -o pipefail; start=$$$$(date +%s); \
 	env DESIGN=$(1) STAGE=$(2) INPUT_ODB=$(PNR)/$(1)/$(3).odb OUTPUT_ODB=$$@.tmp \
 	  REPORTS=$(PNR)/$(1)/reports SET_RC=$(SET_RC) $($(1)_route_env) $(5) \
@@ -62,10 +66,12 @@ endef
 
 $(eval $(call route_stage,sbs_bank,10_cts,9_place,flow/cts.tcl,$(bank_cts),flow/port_buffers.tcl))
 $(eval $(call route_stage,sbs_bank,11_global_route,10_cts,flow/route.tcl,$(bank_route)))
+sbs_bank_12_detail_route_reports := $(PNR)/sbs_bank/reports/route_drc.rpt
 $(eval $(call route_stage,sbs_bank,12_detail_route,11_global_route,flow/detail_route.tcl,$(bank_detail_route)))
 # An ECO stage that stops on a pin without access runs again from its input
 # database (scripts/eco_attempts.sh)
 sbs_bank_13_eco_openroad := scripts/eco_attempts.sh $(ROUTE_OPENROAD)
+sbs_bank_13_eco_reports := $(PNR)/sbs_bank/reports/eco_drc.rpt
 $(eval $(call route_stage,sbs_bank,13_eco,12_detail_route,flow/eco_hold.tcl,$(bank_eco),$(PNR)/sbs_bank/12_detail_route.spef flow/eco_restart.tcl scripts/eco_attempts.sh))
 $(eval $(call route_stage,sbs_bank,final,13_eco,flow/finish.tcl,$(bank_finish),$(PNR)/sbs_bank/eco_drc.ok))
 
@@ -150,13 +156,33 @@ top_cts := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 CLOCK_WIRE_LAYER=M5 \
 top_route := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=5 HOLD_MARGIN=10 SLEW_MARGIN=30 \
   HOLD_CELLS="HB*_ASAP7_75t_R" HOLD_BUFFER_PERCENT=50
 # The detailed route stage runs the router's first eight iterations (0 to
-# 7), which took the top from 19,797 violations to 30 in 2 to 3 hours, and
-# saves its database there. The router's "stubborn tiles" iterations that
-# follow ran for hours more at up to 42.7 GB; the ECO stage, which routes
-# again in any case, runs them on the saved database until the route is
-# clean, so that a stopped run restarts from the saved iterations.
+# 7), which took the top from 17,865 violations to 0 in 2 hours (commit
+# 8a7ad77), and saves its database there.
+# The router's own checker reads that database back with 439 markers
+# (drt::check_drc on it: 292 end-of-line keep-outs, 75 metal spacings such
+# as an 8 nm gap between two via pads of one net along the wire that joins
+# them, 30 end-of-line spacings, 28 corner spacings, 14 minimum widths)
+# that neither sign-off's routing check nor its DRC found on final views
+# made from the same database. On a database with wires, the router's
+# first iterations route only the nets without wires and keep every other
+# wire. The ECO stage, set to run to iteration 64, read the database back at
+# 1,149 markers and stood at 1,114 after iteration 1 (commit 8a7ad77), with
+# every net that it had dropped routed; earlier ones were stopped after
+# hours at 631 and 34. Set to end after iteration 2, it stopped twice in
+# that iteration on DRT-1231 at pins of nets that it had not dropped
+# (stage_data[29] of ingress 4, then a scan enable), since that iteration
+# reroutes wires around the markers. The top's ECO stage therefore ends
+# its route after iteration 1 (END_ITERATION=1), and sign-off's routing
+# check, DRC and LVS judge the result.
+# LOAD_BUFFER and LOAD_RADIUS are the ECO's buffer for loads over the slew
+# limit and the reach of each such buffer; HOLD_DELAY_CELL goes ahead of an
+# endpoint that the hold repair leaves under its margin, if the endpoint has
+# more than HOLD_DELAY_SETUP ps of setup slack (HB2xp67 took 128 ps of it
+# on fill[3] in a probe on the extracted route, placement estimates for the
+# new nets) (eco_hold_top.tcl).
 top_detail_route := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 END_ITERATION=7 FILL_CELLS="$(FILL_CELLS)"
-top_eco := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SETUP_MARGIN=5 HOLD_MARGIN=5 HOLD_BUFFER_PERCENT=50 HOLD_CELLS="HB*_ASAP7_75t_R" END_ITERATION=64 ROUTE_ATTEMPTS=3 FILL_WINDOW=3 FILL_CELLS="$(FILL_CELLS)" \
+top_eco := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SETUP_MARGIN=5 HOLD_MARGIN=5 LOAD_BUFFER=BUFx4_ASAP7_75t_R LOAD_RADIUS=20 \
+  HOLD_DELAY_CELL=HB2xp67_ASAP7_75t_R HOLD_DELAY_SETUP=200 HOLD_BUFFER_PERCENT=50 HOLD_CELLS="HB*_ASAP7_75t_R" END_ITERATION=1 ROUTE_ATTEMPTS=3 FILL_WINDOW=3 FILL_CELLS="$(FILL_CELLS)" \
   SPEF=$(PNR)/sbs/12_detail_route.spef ROUTE_DRC=$(PNR)/sbs/reports/route_drc.rpt \
   RESTART_NETS=$(PNR)/sbs/reports/eco_restart_nets.txt
 top_finish := RCX_RULES=$(RCX_RULES) DEF=$(PNR)/sbs/final.def NETLIST=$(PNR)/sbs/final.v
@@ -171,11 +197,13 @@ gds-top: $(PNR)/sbs/sbs.gds
 
 sbs_12_detail_route_openroad := $(TOP_ROUTE_OPENROAD)
 sbs_13_eco_openroad := scripts/eco_attempts.sh $(TOP_ROUTE_OPENROAD)
+sbs_13_eco_reports := $(PNR)/sbs/reports/eco_drc.rpt
 sbs_12_detail_route_threads := $(TOP_ROUTE_THREADS)
 sbs_13_eco_threads := $(TOP_ROUTE_THREADS)
 
 $(eval $(call route_stage,sbs,10_cts,9_place,flow/cts_top.tcl,$(top_cts),$(TOP_FAST_VIEW) flow/clock_balance.tcl flow/clock_trunk.tcl flow/port_buffers.tcl))
 $(eval $(call route_stage,sbs,11_global_route,10_cts,flow/route_top.tcl,$(top_route),$(TOP_FAST_VIEW)))
+sbs_12_detail_route_reports := $(PNR)/sbs/reports/route_drc.rpt
 $(eval $(call route_stage,sbs,12_detail_route,11_global_route,flow/detail_route.tcl,$(top_detail_route),$(TOP_FAST_VIEW)))
 $(eval $(call route_stage,sbs,13_eco,12_detail_route,flow/eco_hold_top.tcl,$(top_eco),$(TOP_FAST_VIEW) $(PNR)/sbs/12_detail_route.spef flow/eco_hold.tcl flow/eco_restart.tcl scripts/eco_attempts.sh))
 # The top's final views are written even when the ECO's route leaves a

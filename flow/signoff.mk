@@ -47,7 +47,11 @@ signoff-top: $(SYNTH_DIR)/sbs/synth.v $(PNR)/sbs/final.odb $(PNR)/sbs/sbs.gds $(
 # side on CPUs of their own: signoff-top on SIGNOFF_CPUS, flat timing on
 # FLAT_CPUS, the targets on TARGETS_CPUS and the netlist simulations, one
 # after another, on NETLIST_SIM_CPUS. The hand-off views of both levels are
-# written last, on LEVEL_ABSTRACT_CPUS.
+# written last, on LEVEL_ABSTRACT_CPUS. The service-class ECO follows: the
+# bank's once its frozen sign-off has ended (ECO_CPUS), the top's once
+# both frozen layouts are there, each ECO sign-off after the frozen ones,
+# and the ECO assembly's flat timing, scan shift and four-state checks
+# after the frozen ones.
 signoff_steps := \
   synth-bank:synth-bank:-:- \
   synth-top:synth-top:-:synth-bank \
@@ -62,7 +66,14 @@ signoff_steps := \
   four-state-bank:four-state-bank:layout-bank:scan-shift-top \
   four-state-top:four-state-top:layout-top:four-state-bank \
   views-bank:budgets-bank:layout-bank:four-state-top \
-  views-top:abstract-routed-top:layout-top:views-bank
+  views-top:abstract-routed-top:layout-top:views-bank \
+  eco-layout-bank:eco-gds-bank,eco-abstract-bank:layout-bank:signoff-bank \
+  eco-layout-top:eco-gds-top:layout-top,eco-layout-bank:- \
+  signoff-eco-bank:signoff-eco-bank:eco-layout-bank:signoff-top \
+  signoff-eco-top:signoff-eco-top:eco-layout-top:signoff-eco-bank \
+  eco-flat-timing:eco-flat-timing:eco-layout-bank,eco-layout-top:flat-timing \
+  eco-scan-shift:eco-scan-shift:eco-layout-bank,eco-layout-top:views-top \
+  eco-four-state:eco-four-state:eco-layout-bank,eco-layout-top:eco-scan-shift
 signoff_step_vars_signoff-bank := SIGNOFF_CPUS=12-14 SIGNOFF_JOBS=3
 
 # The line by which each of the project's own checks reports a measured miss,
@@ -74,6 +85,9 @@ signoff_step_miss_scan-shift-bank := ^scan_shift: chain [0-9]+: .*: FAIL
 signoff_step_miss_scan-shift-top := ^scan_shift: chain [0-9]+: .*: FAIL
 signoff_step_miss_four-state-bank := ^FOUR STATE FAIL
 signoff_step_miss_four-state-top := ^FOUR STATE FAIL
+signoff_step_miss_eco-flat-timing := ^flat: FAIL
+signoff_step_miss_eco-scan-shift := ^scan_shift: chain [0-9]+: .*: FAIL
+signoff_step_miss_eco-four-state := ^FOUR STATE FAIL
 signoff_all_steps := $(foreach step,$(signoff_steps),$(firstword $(subst :, ,$(step))))
 SIGNOFF_STEPS ?= $(signoff_all_steps)
 SIGNOFF_PARALLEL ?= 5
