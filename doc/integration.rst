@@ -12,9 +12,13 @@ edge. Signals use M1 to M7, and M8 and M9 carry the supplies, so you
 cannot route over the element.
 
 The element is not signed off. The bank partition passed its whole
-sign-off run. The top level of the frozen design has open routing, DRC,
-LVS, slack and flat-timing misses, which `Open figures`_ lists. Treat its
-views as preliminary until a sign-off run of the top passes.
+sign-off run. The top level's first final database of the flow (commit
+3f5ba8f) passes slack, electrical, clocks, DRC and IR drop in its sign-off
+run and flat timing passes, but its routing check and LVS fail on 7
+violations on M2, 3 of them shorts (see the routing record of the top);
+`Open figures`_ lists the older figures that the rest of this document
+still gives. Treat its views as preliminary until a sign-off run of the
+top passes.
 
 Unless a figure names another source, it comes from ``make signoff`` at
 commit 937661f, described in the run record *Whole sign-off from a clean

@@ -157,4 +157,65 @@ proc global_route {args} {
   global_route_default {*}$args
 }
 
+# Route again the nets that the route left in violation
+# The route of commit 3f5ba8f, ended after iteration 1, left 7 violations
+# on M2, each between a net that the stage had dropped and a net beside it:
+# 3 shorts (net20279 to net13684, load_buffer_1_net to a gated clock of
+# ingress 3, read_data[39] to _06291_) and 4 end-of-line violations
+# (read_data[134] to net17100). Sign-off's routing check found exactly
+# these 7 and none of the router's other 1,107 markers, which lie on nets
+# that the stage had not dropped; its LVS found the 3 shorts. If the
+# route's report lists a violation on a net that the stage dropped, the
+# nets of each such violation go to RESTART_NETS and the stage exits with
+# status 3, so that scripts/eco_attempts.sh runs it again from its input
+# database with their wires destroyed too. This happens at most
+# SHORT_RESTARTS times a run (counted in SHORT_RESTART_LOG); after that the
+# database is written with the violations, for sign-off to report.
+rename write_db write_db_default
+proc write_db {args} {
+  set file [open $::env(REPORTS)/eco_drc.rpt]
+  set report [read $file]
+  close $file
+  set nets {}
+  foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
+    set names [lmap {- name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
+    set dropped 0
+    foreach name $names {
+      if {[dict exists $::touched $name]} {
+        set dropped 1
+      }
+    }
+    if {!$dropped} {
+      continue
+    }
+    foreach name $names {
+      if {[lsearch -exact $nets $name] < 0} {
+        lappend nets $name
+      }
+    }
+  }
+  set restarts 0
+  if {[file exists $::env(SHORT_RESTART_LOG)]} {
+    set file [open $::env(SHORT_RESTART_LOG)]
+    set restarts [llength [split [string trim [read $file]] "\n"]]
+    close $file
+  }
+  if {[llength $nets] > 0 && $restarts < $::env(SHORT_RESTARTS)} {
+    set file [open $::env(RESTART_NETS) a]
+    foreach name $nets {
+      puts "eco: the route left a violation on $name"
+      puts $file $name
+    }
+    close $file
+    set file [open $::env(SHORT_RESTART_LOG) a]
+    puts $file [join $nets " "]
+    close $file
+    exit 3
+  }
+  if {[llength $nets] > 0} {
+    puts "eco: [llength $nets] nets left in violations after $restarts restarts: [join $nets { }]"
+  }
+  write_db_default {*}$args
+}
+
 source [file join [file dirname [info script]] eco_hold.tcl]

@@ -184,7 +184,8 @@ top_detail_route := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 END_ITERATION=7 FILL_
 top_eco := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SETUP_MARGIN=5 HOLD_MARGIN=5 LOAD_BUFFER=BUFx4_ASAP7_75t_R LOAD_RADIUS=20 \
   HOLD_DELAY_CELL=HB2xp67_ASAP7_75t_R HOLD_DELAY_SETUP=200 HOLD_BUFFER_PERCENT=50 HOLD_CELLS="HB*_ASAP7_75t_R" END_ITERATION=1 ROUTE_ATTEMPTS=3 FILL_WINDOW=3 FILL_CELLS="$(FILL_CELLS)" \
   SPEF=$(PNR)/sbs/12_detail_route.spef ROUTE_DRC=$(PNR)/sbs/reports/route_drc.rpt \
-  RESTART_NETS=$(PNR)/sbs/reports/eco_restart_nets.txt
+  RESTART_NETS=$(PNR)/sbs/reports/eco_restart_nets.txt SHORT_RESTARTS=1 \
+  SHORT_RESTART_LOG=$(PNR)/sbs/reports/eco_short_restarts.txt
 top_finish := RCX_RULES=$(RCX_RULES) DEF=$(PNR)/sbs/final.def NETLIST=$(PNR)/sbs/final.v
 
 .PHONY: cts-top route-top eco-top final-top gds-top
@@ -197,7 +198,7 @@ gds-top: $(PNR)/sbs/sbs.gds
 
 sbs_12_detail_route_openroad := $(TOP_ROUTE_OPENROAD)
 sbs_13_eco_openroad := scripts/eco_attempts.sh $(TOP_ROUTE_OPENROAD)
-sbs_13_eco_reports := $(PNR)/sbs/reports/eco_drc.rpt
+sbs_13_eco_reports := $(PNR)/sbs/reports/eco_drc.rpt $(PNR)/sbs/reports/eco_short_restarts.txt
 sbs_12_detail_route_threads := $(TOP_ROUTE_THREADS)
 sbs_13_eco_threads := $(TOP_ROUTE_THREADS)
 

@@ -506,3 +506,33 @@ top's own, and the top's sign-off on the same views lists them too: setup
 -2.4 ps at FF from the input ``egress_fill[3]`` to ``fill[3]`` (the
 sign-off: -6.2 ps at SS). These are what the top's ECO stage repairs (5
 cells resized, 6 hold buffers on the same database, by its own estimate).
+
+Flat timing on the flow's final top (commit 3f5ba8f)
+----------------------------------------------------
+
+``make flat-timing`` on the final views that the flow wrote for the first
+time (the top's ECO stage of commit 3f5ba8f, see the routing record) and
+the signed-off bank of commit 2ecc1f7, six sessions of 82 to 102 s on 4
+threads. Summary, in ps:
+
+.. code-block:: text
+
+   figure              func_SS  func_TT  func_FF  shift_SS  shift_TT  shift_FF
+   setup_wns           4.1      95.3     151.8    132.4     333.8     442.1
+   hold_wns            12.9     11.5     5.6      12.2      11.0      5.0
+   top_to_bank_setup   37.4     183.8    232.8    4634.3    4713.4    4762.8
+   top_to_bank_hold    38.2     21.1     6.6      38.2      21.1      6.6
+   bank_to_top_setup   58.8     163.5    226.3    4587.8    4691.9    4754.3
+   bank_to_top_hold    23.4     14.9     7.6      23.4      14.9      7.6
+   bank_to_bank_setup  457.4    589.1    659.0    9516.4    9648.1    9718.0
+   bank_to_bank_hold   174.9    124.1    92.1     174.9     124.1     92.4
+   unannotated         0        0        0        0         0         0
+   failures            0        0        0        0         0         0
+   flat: PASS
+
+Flat timing passes in both modes at SS, TT and FF. The top's own misses
+of the hand-made views are gone: setup -7.4 to +4.1 ps at SS, hold -5.6
+to +12.9 ps at SS and -2.4 to +5.6 ps at FF. Bank to top hold rose from
++2.5 to +7.6 ps at FF (which of the ECO's 6 hold buffers sit on those
+paths was not traced). The closest hold is now +5.0 ps at FF in the shift
+mode.

@@ -516,6 +516,60 @@ is named in the last column.
      - 0
      - 6,267.5
      - ``sbs_route.rst``
+   * - sbs
+     - ECO stage set to end its route after iteration 2 (commit 8a7ad77 views): stopped twice in iteration 2 on DRT-1231 at pins of nets it had not dropped, killed in its third attempt
+     - -
+     - -
+     - -
+     - -
+     - 1,114
+     - -
+     - ``sbs_route.rst``
+   * - sbs
+     - ECO stage ending after iteration 1, before the delay cell for hold: killed in its route once the hold repair was seen to leave ``fill[3]`` at -1.6 ps
+     - -
+     - -
+     - -1.6 (SS)
+     - -
+     - -
+     - -
+     - ``sbs_route.rst``
+   * - sbs
+     - the flow's first final database (commit 3f5ba8f): ECO stage with the load buffer, delay cell and route to iteration 1, final stage timing
+     - +8.8
+     - 0
+     - +5.9
+     - -
+     - 1,114 router markers, 7 of them sign-off's
+     - 6,268.3
+     - ``sbs_route.rst``
+   * - sbs + 8 x sbs_bank
+     - flat timing on that database, func and shift at SS, TT and FF: PASS
+     - +4.1
+     - 0
+     - +5.0
+     - -
+     - -
+     - -
+     - ``flat_timing.rst``
+   * - sbs
+     - service-class ECO on that database: stopped in its placement step (DPL-0036 twice, then RSZ-0074 after the patch timed at -1,643 ps)
+     - -1,643.0
+     - -12,950.0
+     - -369.8
+     - -
+     - -
+     - 6,282.2
+     - ``eco_top.rst``
+   * - sbs
+     - whole sign-off run on that database (``make signoff-top``): SIGNOFF FAIL on routing (7 violations on M2) and LVS (3 shorts), 27 checks pass, slack, electrical, clocks and DRC among them
+     - +5.4
+     - 0
+     - +5.9
+     - -
+     - 7
+     - 6,268.3
+     - ``sbs_route.rst``
 
 The placement entry checks, seen failing on purpose, are recorded in
 ``place_entry_checks.rst``.

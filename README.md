@@ -10,35 +10,32 @@ design is one top level (`sbs`) and eight placements of one hardened bank
 partition (`sbs_bank`), each bank with two `fakeregfile_128x64` SRAMs and
 eight oldest-first selection trees.
 
-![Routed top level of commit 8a7ad77 (hand-made final views of its clean detailed route): eight partitions in two rows, link logic in the west and east regions](runs/sbs_route.png)
+![Routed top level of commit 3f5ba8f (the flow's final database): eight partitions in two rows, link logic in the west and east regions](runs/sbs_route.png)
 
 The design is **not signed off**. Both levels are synthesized at full size
 and placed on the designed floorplan. The bank partition, rebuilt from
 synthesis at commit 2ecc1f7, passes its whole sign-off run (SIGNOFF PASS,
 setup +14.4 ps at SS, hold +10.2 ps at FF, `runs/sbs_bank_route.rst`); its
 service-class ECO passes its own (SIGNOFF PASS, 285 cells added,
-`runs/eco_bank.rst`). The top has not passed one. Rebuilt at commit
-8a7ad77 on partition views measured on the routed bank and a grid with
-two-cut via stacks, the top's detailed route ends at 0 violations and
-times, extracted, at setup -3.2 ps at SS and hold +0.6 ps at FF (-1.6 ps
-at SS). Its ECO stage, which repairs those few endpoints, read the route
-back at about 1,100 violations and was stopped in its route, so the flow
-has no final database of the top yet (`runs/sbs_route.rst`). Final views
-made by hand from the detailed route pass every check of the top's
-sign-off run except slack (-6.0 ps setup at SS on an output, -6.2 ps hold
-at SS on an input) and electrical (10 clock-gate test-enable pins at
-325.9 ps against 320 ps): routing (0 violations), DRC, LVS, clocks, IR
-drop (1.945%) and the benches pass (`signoff run` on a copy of
-`signoff/sbs.toml` naming those views). Flat timing on those views passes on every path into,
-out of and between the partitions (`runs/flat_timing.rst`).
-Only a SIGNOFF PASS at both levels signs the design off.
+`runs/eco_bank.rst`). The top has not passed one. At commit 3f5ba8f the
+flow wrote the top's final database for the first time: its ECO stage
+repairs setup, hold and the test-enable slews and routes only the nets it
+changed. The top's sign-off run on it (`make signoff-top`) passes 27
+checks, slack (setup +5.4 ps, hold +5.9 ps), electrical, clocks, DRC, IR
+drop (1.945%) and the benches among them, and fails routing and LVS on 7
+violations on M2 that the ECO's short route left between
+nets it had routed again and their neighbours, 3 of them shorts
+(`runs/sbs_route.rst`). Flat timing of the element passes in both modes at
+SS, TT and FF (`runs/flat_timing.rst`). The ECO stage now routes such nets
+again once; that run is open. Only a SIGNOFF PASS at both levels signs the
+design off.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 941 ps | bank routed, extracted: +19.3 ps setup; top routed, extracted: -57.6 ps (16 endpoints); flat: -57.6 ps; top on the clock trunk at global route: -34.4 ps (an estimate); top placed at density 0.35 and routed without a cap, final views: -32.8 ps; top rebuilt at commit c9ec67e, detailed route to iteration 7 (35 violations), extracted, before its ECO: +2.4 ps; bank at commit 2ecc1f7, sign-off: +14.4 ps; top rebuilt on it, detailed route to iteration 7 (23 violations), before its ECO, sign-off on hand-made final views: -6.75 ps (1 endpoint); flat: -42.3 ps (top to bank); top rebuilt on measured partition views (commit 8a7ad77), detailed route clean, before its ECO, sign-off on hand-made final views: -6.0 ps (2 output endpoints); flat: -7.4 ps (top's own), top to bank +37.4 ps; bank service-class ECO, sign-off: +12.1 ps | `make signoff` at commit 937661f, `runs/make_signoff.rst`; flow of commit 21fd0ac, the stage-by-stage run and the layout steps of `make signoff` at commit c9ec67e in `runs/sbs_route.rst`; commit 2ecc1f7 in `runs/sbs_bank_route.rst`, `runs/sbs_route.rst` and `runs/flat_timing.rst`; commit 8a7ad77 in `runs/sbs_route.rst`, `runs/flat_timing.rst` and `runs/eco_bank.rst` |
-| hold at SS and FF | met | bank +4.1 ps at FF, +21.5 ps at SS; top routed, no hold ECO: -19.5 ps at FF (40 endpoints), -17.8 ps at SS; flat bank-to-top -11.5 ps at FF; top on the clock trunk at global route: +9.1 ps at FF (an estimate); top placed at density 0.35 and routed without a cap, no hold ECO, final views: -13.5 ps at FF (16 endpoints); bank at commit c9ec67e (input hold budget 25 ps), final stage: +6.0 ps at FF; top at commit c9ec67e, detailed route before its ECO: -12.3 ps at FF (138 endpoints); bank at commit 2ecc1f7, sign-off: +10.2 ps at FF; top rebuilt on it, before its ECO, sign-off on hand-made final views: -1.9 ps at FF (2 endpoints); flat: -8.6 ps at FF, -3.2 ps at TT (bank to top); top rebuilt on measured partition views (commit 8a7ad77), before its ECO, sign-off on hand-made final views: -6.2 ps at SS, -0.6 ps at TT (1 endpoint, input `egress_fill[3]`), met at FF; flat: -5.6 ps at SS (the same path), bank to top +2.5 ps at FF; bank service-class ECO, sign-off: +0.6 ps at FF | `make signoff` at commit 937661f; flow of commit 21fd0ac, the stage-by-stage run and the layout steps of `make signoff` at commit c9ec67e in `runs/sbs_route.rst`; commit 2ecc1f7 in `runs/sbs_bank_route.rst`, `runs/sbs_route.rst` and `runs/flat_timing.rst`; commit 8a7ad77 in `runs/sbs_route.rst`, `runs/flat_timing.rst` and `runs/eco_bank.rst` |
+| core clock at SS (0.63 V, 100 C) | 941 ps | bank sign-off: +14.4 ps; bank service-class ECO sign-off: +12.1 ps; top sign-off on the flow's final database: +5.4 ps; flat: +4.1 ps | bank: commit 2ecc1f7, `runs/sbs_bank_route.rst` and `runs/eco_bank.rst`; top and flat: commit 3f5ba8f, `runs/sbs_route.rst` and `runs/flat_timing.rst`; earlier runs in `runs/runs.rst` |
+| hold at SS and FF | met | bank sign-off: +10.2 ps at FF; bank service-class ECO sign-off: +0.6 ps at FF; top sign-off on the flow's final database: +5.9 ps, met at SS, TT and FF in both modes; flat: +5.0 ps at FF (shift), +5.6 ps at FF (func) | as above |
 | throughput | 1000 cells per 1000 cycles | 1000 | bench run `workload`, commit 08174e8 |
 | idle-link latency | at most 28 cycles | 24 (10 at best) | bench run `latency`, commit 08174e8 |
 | drops behind an obeying upstream | none | none, peak occupancy 244 of 256 | bench run `hotspot`, commit 08174e8 |
@@ -49,8 +46,8 @@ Only a SIGNOFF PASS at both levels signs the design off.
 | placed cells | about 203,000 | 208,321 routed (top 36,657, each bank 21,458) | `runs/targets.rst`, `make signoff` at commit 937661f |
 | SRAM macros | 16 | 16 | `runs/sbs_bank_place.rst` |
 | first global route of the top | no overflow | no overflow, strips at most 40.4% used | `runs/sbs_place.rst` |
-| static IR drop | 1.0% partition, 2.0% top | bank 0.78%; top 1.95%, fed over its M9 pins (estimates: 2.5 mW per SRAM, typical-only SRAM model); top at commit 8a7ad77, hand-made final views: 1.945% | `signoff run` on each level, `make signoff` at commit 937661f; commit 8a7ad77 |
-| DRC and LVS | clean | bank clean (no marker beyond a stock block's); top: 16 metal and via rules (32,875 V6 markers of its grid's via stacks among them) and 243 shorts of its unfinished route; top placed at density 0.35: the router left 2 violations after 64 iterations (DRC and LVS not run); bank at commit 2ecc1f7: clean in its sign-off run; top at commit 2ecc1f7: 23 router violations after iteration 7, all M3 signal-to-supply at the grid's via stacks in the sign-off's routing check (DRC and LVS not run); top at commit 8a7ad77, detailed route before its ECO, hand-made final views: 0 router violations, DRC clean (207 of 1,035 windows), LVS clean | `make signoff` at commit 937661f; stage-by-stage run, `runs/sbs_route.rst`; commits 2ecc1f7 and 8a7ad77, `runs/sbs_route.rst` |
+| static IR drop | 1.0% partition, 2.0% top | bank 0.78%; top, sign-off on the flow's final database: 1.945% (VDD), 1.907% (VSS), fed over its M9 pins (estimates: 2.5 mW per SRAM, typical-only SRAM model) | bank: `make signoff` at commit 937661f; top: commit 3f5ba8f, `runs/sbs_route.rst` |
+| DRC and LVS | clean | bank clean in its sign-off run; top, flow's final database: DRC clean (on the deck's 207 of 1,035 windows), 7 router violations on M2 in the sign-off's routing check, 3 of them shorts that LVS reports | bank: commit 2ecc1f7; top: commit 3f5ba8f, `runs/sbs_route.rst` |
 
 ## RTL freeze
 
@@ -83,12 +80,13 @@ first make create it.
 | `make flat-timing` | flat timing of the assembled design in `sta`, func and shift at SS, TT and FF |
 | `make scan-shift-bank`, `make scan-shift-top`, `make four-state-bank`, `make four-state-top` | scan shift through every chain and the four-state reset check on the final netlists |
 | `make targets-fail`, `make flat-timing-fail`, `make netlist-sim-fail`, `make check-floorplan-fail`, `make signoff-step-fail` | each own check run on a bad input, passing only if the check fails (the last one: make signoff's step verdicts against listed and unlisted misses, a crash and a stale row) |
-| `make signoff` | the whole sign-off, taking hours: both levels rebuilt to GDS, the sign-off command on the bank (beside the top's layout) and then on the top, and the target, flat timing, scan shift and four-state scripts, with the summary in `build/signoff/summary.txt`. Up to `SIGNOFF_PARALLEL` (5) steps run at once, each on CPUs of its own; a step runs only when the steps it needs passed, the others go on after a failure, and a failed or skipped step (not an OPEN verdict) fails the target at the end. A miss of the project's own checks is OPEN when `signoff/pending` lists it under the step's name (`flat_timing` for flat-timing), and a step that passes while still listed fails |
+| `make signoff` | the whole sign-off, taking hours: both levels rebuilt to GDS, the sign-off command on the bank (beside the top's layout) and then on the top, and the target, flat timing, scan shift and four-state scripts, then the service-class ECO of both levels with its sign-off runs and the same scripts on its assembly, with the summary in `build/signoff/summary.txt`. Up to `SIGNOFF_PARALLEL` (5) steps run at once, each on CPUs of its own; a step runs only when the steps it needs passed, the others go on after a failure, and a failed or skipped step (not an OPEN verdict) fails the target at the end. A miss of the project's own checks is OPEN when `signoff/pending` lists it under the step's name (`flat_timing` for flat-timing), and a step that passes while still listed fails |
 | `make signoff-bank`, `make signoff-top` | one level's sign-off run, with reports in `build/signoff/sbs_bank` or `build/signoff/sbs` |
 | `make abstract-routed-top`, `make budgets-bank` | the top's LEF, Liberty at SS, TT and FF (one OpenROAD session a corner) and port budgets, and the bank's port budgets, from the routed databases; `make signoff` writes both last |
 | `make handoff` | copies, for the frozen design and for the service-class ECO, both levels' GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, port budgets, the SDC by mode and the flat timing reports into `build/handoff/` with `MANIFEST.txt`, and fails if a view is missing (`make handoff-fail` shows this) |
 | `make eco-src`, `make eco-bench` | the service-class ECO's patched copy of the sources in `build/eco/src` (`make eco-src-fail` shows a fuzzed or repeated patch stopping it), and both benches on it |
 | `make eco-synth-bank`, `make eco-place-bank`, `make eco-route-bank`, `make eco-final-bank`, `make eco-gds-bank`, `make eco-abstract-bank`, and the same for the top | the ECO stage on the routed databases: the patched netlist, the changed registers' cones brought into a copy of the routed database, placement and repair, the incremental route, and the final views in `build/eco/pnr` |
+| `make signoff-eco-bank`, `make signoff-eco-top`, `make eco-flat-timing`, `make eco-scan-shift`, `make eco-four-state` | the sign-off run of each ECO level (`signoff/sbs_bank_eco.toml`, `signoff/sbs_eco.toml`), and flat timing, scan shift and four-state on the ECO assembly, each in folders of its own under `build/eco` |
 | `make eco-compare-bank`, `make eco-compare-top` | the ECO database against the frozen one: cells added, removed, resized and moved, changed partition instances, and any moved pin (`make eco-compare-test` shows the counts on a database altered on purpose) |
 
 The specification is `doc/spec.rst`, the ports and registers are in
@@ -132,31 +130,32 @@ eco-gds-bank eco-abstract-bank`, then `signoff run
 signoff/sbs_bank_eco.toml`): 285 cells added against the goal of 534, 0
 removed, 298 resized, setup +12.1 ps at SS, hold +0.6 ps at FF, and its row
 is in `runs/signoff.csv`. The change is inside the one bank master, so all
-eight partition instances of the top change. The top's patch has been
-previewed on its synthesized netlist only (128 cells). The top's ECO, its
-sign-off and the hand-off views of the ECO do not exist yet.
+eight partition instances of the top change. On the top's routed final
+database of commit 3f5ba8f the top's patch has 124 cells and takes 4
+spares (128 against the goal of 135); its placement step legalizes them
+but stops in the design repair (`runs/eco_top.rst`). The top's ECO
+database, its sign-off and the hand-off views of the ECO do not exist
+yet.
 
 ## Open items
 
-- No sign-off run has seen a whole top of the current flow. The last
-  whole run of `make signoff`, at commit 937661f, left every miss in
-  `signoff/pending` (`runs/make_signoff.rst`).
-- The top's ECO stage (hold and setup repair on the routed database) reads
-  a clean route back at about 1,100 M1 and M2 spacing violations in a new
-  router session and takes 15 minutes or more an iteration; in both runs
-  so far it was stopped before it ended. The same count comes back with
-  no change to the database and without a new pin access, so the stage is
-  a second convergence of the router and needs about as long as the
-  detailed route's later iterations. It also reads the detailed route's
-  violation report, which a clean route does not rewrite, so it took a
-  stale one.
-- The top's clock-gate test enables on `test_mode` reach 325.9 ps of slew
-  at FF (10 pins, limit 320 ps): the net is held by case analysis, so
-  the repair never saw it, as was the case in the bank before its inputs
-  with more than 8 loads got a BUFx8 port buffer.
-- The ECO stage restarts after DRT-1231 from its input database with the
-  pin's net rerouted (`scripts/eco_attempts.sh`); it did so once in the
-  top's last ECO run, and the second attempt went on routing.
+- The top's final database of commit 3f5ba8f fails the sign-off's routing
+  check (7 violations on M2 between nets that its ECO stage routed again
+  and their neighbours) and LVS (3 of them are shorts). The ECO stage ends
+  its route after the router's iteration 1, because the router reads the
+  routed top back with about 1,100 markers that sign-off does not find
+  and, from its iteration 2 on, tears up wires around them and stops on
+  pins without access (DRT-1231). The stage now reroutes the nets of any
+  violation on a net that it routed, once, from its input database; that
+  run had not been judged by sign-off when this was written.
+- No `make signoff` from a clean checkout has run since commit 937661f
+  (`runs/make_signoff.rst`); it now also builds and signs the service-class
+  ECO.
+- The top's service-class ECO stops in its placement step on the routed
+  top: after the patch the top times at -1,643 ps of setup at SS on its
+  global routes, and the design repair stops with RSZ-0074
+  (`runs/eco_top.rst`). Its sign-off, the ECO's hand-off views and the
+  release have not been done.
 - The partition's timing views give, at TT and FF, the earliest
   clock-to-output of an output that several registers reach (up to 10 ps
   below the latest, `candidate_slot`), and time the partition's clock pin
@@ -164,9 +163,10 @@ sign-off and the hand-off views of the ECO do not exist yet.
 - The bank's hold margin at FF is 10.2 ps, and its service-class ECO's
   0.6 ps.
 - The top is fed over all its M9 supply pins in the sign-off's IR check,
-  which is optimistic until the chip's bump map is known, and its drop of
-  1.94% is close to its 2.0% share.
-- The service-class ECO of the top on its routed database, its sign-off,
-  the ECO's hand-off views and the release have not been done.
+  which is optimistic until the chip's bump map is known, and its drop is
+  close to its 2.0% share.
+- The global route stage's design repair runs with the scan enables held
+  by case analysis and so leaves their nets alone; the ECO stage buffers
+  the loads over the slew limit instead (one net on the current top).
 - The eight bank instances are written out one by one in `rtl/sbs.sv`,
   because the flow scripts and reports use their names.
