@@ -15,7 +15,8 @@ The element is not signed off. The bank partition passed its whole
 sign-off run. The top level's first final database of the flow (commit
 3f5ba8f) passes slack, electrical, clocks, DRC and IR drop in its sign-off
 run and flat timing passes, but its routing check and LVS fail on 7
-violations on M2, 3 of them shorts (see the routing record of the top);
+violations on M2, 3 of them shorts; on the database of commit 1326069
+routing and LVS pass in a partial run (see the routing record of the top);
 `Open figures`_ lists the older figures that the rest of this document
 still gives. Treat its views as preliminary until a sign-off run of the
 top passes.

@@ -570,6 +570,15 @@ is named in the last column.
      - 7
      - 6,268.3
      - ``sbs_route.rst``
+   * - sbs
+     - ECO stage rerouting the nets of its 7 violations once (commit 1326069), final database; signoff --only routing, lvs, slack and electrical: all four pass (only the stale pending rows failed)
+     - +5.4
+     - 0
+     - +5.9
+     - -
+     - 0
+     - 6,268.3
+     - ``sbs_route.rst``
 
 The placement entry checks, seen failing on purpose, are recorded in
 ``place_entry_checks.rst``.

@@ -17,17 +17,19 @@ and placed on the designed floorplan. The bank partition, rebuilt from
 synthesis at commit 2ecc1f7, passes its whole sign-off run (SIGNOFF PASS,
 setup +14.4 ps at SS, hold +10.2 ps at FF, `runs/sbs_bank_route.rst`); its
 service-class ECO passes its own (SIGNOFF PASS, 285 cells added,
-`runs/eco_bank.rst`). The top has not passed one. At commit 3f5ba8f the
+`runs/eco_bank.rst`). The top has not passed one yet. At commit 3f5ba8f the
 flow wrote the top's final database for the first time: its ECO stage
 repairs setup, hold and the test-enable slews and routes only the nets it
-changed. The top's sign-off run on it (`make signoff-top`) passes 27
+changed. The top's whole sign-off run on it (`make signoff-top`) passed 27
 checks, slack (setup +5.4 ps, hold +5.9 ps), electrical, clocks, DRC, IR
-drop (1.945%) and the benches among them, and fails routing and LVS on 7
-violations on M2 that the ECO's short route left between
-nets it had routed again and their neighbours, 3 of them shorts
-(`runs/sbs_route.rst`). Flat timing of the element passes in both modes at
-SS, TT and FF (`runs/flat_timing.rst`). The ECO stage now routes such nets
-again once; that run is open. Only a SIGNOFF PASS at both levels signs the
+drop (1.945%) and the benches among them, and failed routing and LVS on 7
+violations on M2 that the ECO's short route left around nets it had
+routed again, 3 of them shorts. The ECO stage now routes such nets once
+more (commit 1326069); on its database routing (0 violations), LVS, slack
+and electrical pass (`signoff run --only`), and the whole run of it had
+not ended when this was written (`runs/sbs_route.rst`). Flat timing of the
+element passes in both modes at SS, TT and FF (`runs/flat_timing.rst`).
+Only a SIGNOFF PASS at both levels signs the
 design off.
 
 ## Targets and results
@@ -47,7 +49,7 @@ design off.
 | SRAM macros | 16 | 16 | `runs/sbs_bank_place.rst` |
 | first global route of the top | no overflow | no overflow, strips at most 40.4% used | `runs/sbs_place.rst` |
 | static IR drop | 1.0% partition, 2.0% top | bank 0.78%; top, sign-off on the flow's final database: 1.945% (VDD), 1.907% (VSS), fed over its M9 pins (estimates: 2.5 mW per SRAM, typical-only SRAM model) | bank: `make signoff` at commit 937661f; top: commit 3f5ba8f, `runs/sbs_route.rst` |
-| DRC and LVS | clean | bank clean in its sign-off run; top, flow's final database: DRC clean (on the deck's 207 of 1,035 windows), 7 router violations on M2 in the sign-off's routing check, 3 of them shorts that LVS reports | bank: commit 2ecc1f7; top: commit 3f5ba8f, `runs/sbs_route.rst` |
+| DRC and LVS | clean | bank clean in its sign-off run; top, flow's final database of commit 3f5ba8f: DRC clean (on the deck's 207 of 1,035 windows), 7 router violations on M2, 3 of them shorts that LVS reports; of commit 1326069: routing 0 violations, LVS clean (DRC not yet run) | bank: commit 2ecc1f7; top: `runs/sbs_route.rst` |
 
 ## RTL freeze
 
@@ -139,15 +141,15 @@ yet.
 
 ## Open items
 
-- The top's final database of commit 3f5ba8f fails the sign-off's routing
-  check (7 violations on M2 between nets that its ECO stage routed again
-  and their neighbours) and LVS (3 of them are shorts). The ECO stage ends
-  its route after the router's iteration 1, because the router reads the
-  routed top back with about 1,100 markers that sign-off does not find
-  and, from its iteration 2 on, tears up wires around them and stops on
-  pins without access (DRT-1231). The stage now reroutes the nets of any
-  violation on a net that it routed, once, from its input database; that
-  run had not been judged by sign-off when this was written.
+- No whole sign-off run of the top has passed. On the final database of
+  the current flow routing, LVS, slack and electrical pass in a partial
+  run; its whole run, and so DRC, clocks and IR drop on it and the top's
+  record row, are open. The ECO stage ends its route after the router's
+  iteration 1, because the router reads the routed top back with about
+  1,100 markers that sign-off does not find and, from its iteration 2 on,
+  tears up wires around them and stops on pins without access (DRT-1231);
+  it then routes the nets of any violation on a net that it routed once
+  more, from its input database.
 - No `make signoff` from a clean checkout has run since commit 937661f
   (`runs/make_signoff.rst`); it now also builds and signs the service-class
   ECO.
