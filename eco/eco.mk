@@ -46,17 +46,36 @@ eco-src-fail: $(ECO_DIR)/frozen.sum
 	  echo "eco-src-fail: the repeated patch was applied"; exit 1; fi
 	@echo "eco-src-fail: PASS, both bad inputs stopped the copy"
 
+# Checksums of the ECO's stages
+# As in the frozen flow, a stage whose recipe reads committed files reruns
+# only when the checksum of its inputs and settings changes, never on a
+# date alone, so that a fresh checkout beside an existing build folder
+# rebuilds nothing that its content does not change. A stage's checksum
+# file is remade on every run and replaced only when its content changes;
+# the stage itself depends on that file alone. Usage in a recipe:
+# $(call eco_sum,FILES,SETTINGS).
+eco_sum = { sha256sum $(1) | cut -d' ' -f1; echo '$(subst ',,$(2))'; } | scripts/update_sum.sh $@
+
 # Synthesis of the patched RTL with the frozen script
+# The patched sources count by the checksum of the frozen files and the
+# patches (frozen.sum).
 ECO_SYNTH := $(ECO_DIR)/synth
 
 .PHONY: eco-synth-bank eco-synth-top
 eco-synth-bank: $(ECO_SYNTH)/sbs_bank/synth.v
 eco-synth-top: $(ECO_SYNTH)/sbs/synth.v
 
-$(ECO_SYNTH)/sbs/synth.v: ECO_BLACKBOXES := sbs_bank
-$(ECO_SYNTH)/sbs_bank/synth.v: ECO_BLACKBOXES :=
+$(ECO_SYNTH)/sbs/synth.sum $(ECO_SYNTH)/sbs/synth.v: ECO_BLACKBOXES := sbs_bank
+$(ECO_SYNTH)/sbs_bank/synth.sum $(ECO_SYNTH)/sbs_bank/synth.v: ECO_BLACKBOXES :=
 
-$(ECO_SYNTH)/%/synth.v: $(ECO_DIR)/src.done flow/synth.tcl scripts/count_cells.py $(SYNTH_LIBS)
+$(ECO_SYNTH)/%/synth.sum: $(ECO_DIR)/src.done flow/synth.tcl scripts/count_cells.py FORCE
+	@mkdir -p $(@D)
+	@$(call eco_sum,$(ECO_DIR)/frozen.sum flow/synth.tcl scripts/count_cells.py,top=$* blackboxes=$(ECO_BLACKBOXES) delay=$(SYNTH_DELAY_PS) libs=$(SYNTH_LIB_NAMES))
+
+# Keep the checksums, which make would otherwise remove as intermediate
+.SECONDARY: $(ECO_SYNTH)/sbs/synth.sum $(ECO_SYNTH)/sbs_bank/synth.sum
+
+$(ECO_SYNTH)/%/synth.v: $(ECO_SYNTH)/%/synth.sum $(SYNTH_LIBS)
 	@mkdir -p $(@D)
 	@echo "eco: synthesis of the patched $*, log in $(@D)/yosys.log"
 	@files=$$(jq -r '.files[]' $(ECO_SRC)/designs/$*.json | sed 's|^|$(ECO_SRC)/|') || exit 1; \
@@ -99,7 +118,8 @@ eco_sbs_bank_env := SDC=$(BANK_SDC) LIBS_SLOW="$(LIBS_SS)" LIBS_FAST="$(LIBS_FF)
   SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 ROUTE_MODE=full LAYER_ADJUSTMENT=0.25
 eco_sbs_env := SDC=$(TOP_SDC) LIBS_SLOW="$(LIBS_SS) $(ECO_BANK_VIEWS)/sbs_bank_SS.lib" \
   LIBS_FAST="$(LIBS_FF) $(ECO_BANK_VIEWS)/sbs_bank_FF.lib" CLOCK_PORT=clk \
-  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTE_MODE=incremental HOLD_CELLS="HB*_ASAP7_75t_R" HOLD_BUFFER_PERCENT=50
+  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTE_MODE=incremental HOLD_CELLS="HB*_ASAP7_75t_R" HOLD_BUFFER_PERCENT=50 \
+  SLEW_MARGIN=30 ECO_PLACE_ROUNDS=12 ECO_PLACE_FANOUT=32
 # The setup margin covers the loss from the global route's estimate to the
 # extracted detailed route, since the setup repair only sizes cells and no
 # stage repairs after the route: 8.8 ps on the bank of commit 2ecc1f7
@@ -113,7 +133,7 @@ eco_sbs_bank_route := END_ITERATION=30
 eco_sbs_route := END_ITERATION=1
 eco_sbs_bank_place_script := eco/eco_place.tcl
 eco_sbs_place_script := eco/eco_place_top.tcl
-eco_sbs_inputs := $(ECO_BANK_VIEWS)/sbs_bank.lef
+eco_sbs_inputs := $(ECO_BANK_VIEWS)/sbs_bank.lef $(ECO_BANK_VIEWS)/sbs_bank_SS.lib $(ECO_BANK_VIEWS)/sbs_bank_FF.lib
 
 # The merge's new flops take the clock and scan enable of the nearest merge
 # flop, on the merge's own clock tap, and join chain 2 after one of them.
@@ -123,6 +143,8 @@ eco_sbs_patch := --clock-neighbours 'u_merge.*' --chain-input 'scan_in[2]'
 # The top's detailed route needs the threads of its frozen route
 eco_sbs_bank_route_openroad := $(ECO_OPENROAD)
 eco_sbs_route_openroad := $(TOP_ROUTE_OPENROAD)
+eco_sbs_bank_route_threads := $(ECO_THREADS)
+eco_sbs_route_threads := $(TOP_ROUTE_THREADS)
 
 .PHONY: eco-patch-bank eco-place-bank eco-route-bank eco-final-bank eco-gds-bank eco-abstract-bank
 .PHONY: eco-patch-top eco-place-top eco-route-top eco-final-top eco-gds-top
@@ -140,35 +162,49 @@ eco-gds-top: $(ECO_PNR)/sbs/sbs.gds
 
 # One level: $(call eco_level,DESIGN)
 define eco_level
-$(ECO_PNR)/$(1)/patch.txt: $(ECO_SYNTH)/$(1)/synth.json eco/cone_patch.py
+$(ECO_PNR)/$(1)/patch.sum: $(ECO_SYNTH)/$(1)/synth.json eco/cone_patch.py FORCE
+	@mkdir -p $$(@D)
+	@test -f $(ECO_FROZEN_PNR)/$(1)/final.odb || { echo "eco: no frozen database $(ECO_FROZEN_PNR)/$(1)/final.odb"; exit 1; }
+	@$$(call eco_sum,$$(filter-out FORCE,$$^) $(ECO_FROZEN_PNR)/$(1)/final.odb,$(eco_$(1)_patch) $(LIBS_SS))
+
+$(ECO_PNR)/$(1)/patch.txt: $(ECO_PNR)/$(1)/patch.sum
 	@mkdir -p $$(@D)/logs $$(@D)/reports
 	@test -f $(ECO_FROZEN_PNR)/$(1)/final.odb || { echo "eco: no frozen database $(ECO_FROZEN_PNR)/$(1)/final.odb"; exit 1; }
 	@echo "eco: $(1) patch from the netlists"
 	@set -o pipefail; taskset -c $(ECO_CPUS) openroad -python -no_splash -exit eco/cone_patch.py \
-	  --patched $$< --odb $(ECO_FROZEN_PNR)/$(1)/final.odb --top $(1) --liberty $(LIBS_SS) $(eco_$(1)_patch) \
+	  --patched $(ECO_SYNTH)/$(1)/synth.json --odb $(ECO_FROZEN_PNR)/$(1)/final.odb --top $(1) --liberty $(LIBS_SS) $(eco_$(1)_patch) \
 	  --report $$(@D)/reports/patch_summary.txt --patch $$@.tmp 2>&1 | tee $$(@D)/logs/patch.log
 	@mv $$@.tmp $$@
 
-$(ECO_PNR)/$(1)/1_patch.odb: $(ECO_PNR)/$(1)/patch.txt eco/eco.mk eco/eco_place.tcl $(eco_$(1)_place_script) flow/corners.tcl $(eco_$(1)_inputs)
+$(ECO_PNR)/$(1)/1_patch.sum: $(ECO_PNR)/$(1)/patch.txt eco/eco_place.tcl $(eco_$(1)_place_script) flow/corners.tcl $(eco_$(1)_inputs) FORCE
 	@test -f $(ECO_FROZEN_PNR)/$(1)/reports/final.spef || { echo "eco: no frozen parasitics"; exit 1; }
+	@$$(call eco_sum,$$(filter-out FORCE,$$^) $(ECO_FROZEN_PNR)/$(1)/final.odb $(ECO_FROZEN_PNR)/$(1)/reports/final.spef $(SET_RC),$(eco_$(1)_env) $(eco_place) threads=$(ECO_THREADS))
+
+$(ECO_PNR)/$(1)/1_patch.odb: $(ECO_PNR)/$(1)/1_patch.sum
 	@echo "eco: $(1) patch placed and globally routed"
 	@set -o pipefail; env INPUT_ODB=$(ECO_FROZEN_PNR)/$(1)/final.odb FROZEN_SPEF=$(ECO_FROZEN_PNR)/$(1)/reports/final.spef \
-	  PATCH=$$< OUTPUT_ODB=$$@.tmp REPORTS=$$(@D)/reports SET_RC=$(SET_RC) $(eco_$(1)_env) $(eco_place) \
+	  PATCH=$(ECO_PNR)/$(1)/patch.txt OUTPUT_ODB=$$@.tmp REPORTS=$$(@D)/reports SET_RC=$(SET_RC) $(eco_$(1)_env) $(eco_place) \
 	  $(ECO_OPENROAD) $(eco_$(1)_place_script) 2>&1 | tee $$(@D)/logs/1_patch.log
 	@mv $$@.tmp $$@
 
-$(ECO_PNR)/$(1)/2_route.odb: $(ECO_PNR)/$(1)/1_patch.odb eco/eco_route.tcl flow/eco_restart.tcl scripts/eco_attempts.sh
+$(ECO_PNR)/$(1)/2_route.sum: $(ECO_PNR)/$(1)/1_patch.odb eco/eco_route.tcl flow/eco_restart.tcl scripts/eco_attempts.sh FORCE
+	@$$(call eco_sum,$$(filter-out FORCE,$$^) $(SET_RC),$(eco_$(1)_env) $(eco_route) $(eco_$(1)_route) threads=$(eco_$(1)_route_threads))
+
+$(ECO_PNR)/$(1)/2_route.odb: $(ECO_PNR)/$(1)/2_route.sum
 	@echo "eco: $(1) detailed route"
-	@set -o pipefail; env INPUT_ODB=$$< OUTPUT_ODB=$$@.tmp REPORTS=$$(@D)/reports SET_RC=$(SET_RC) \
+	@set -o pipefail; env INPUT_ODB=$(ECO_PNR)/$(1)/1_patch.odb OUTPUT_ODB=$$@.tmp REPORTS=$$(@D)/reports SET_RC=$(SET_RC) \
 	  RESTART_NETS=$$(@D)/reports/eco_restart_nets.txt $(eco_$(1)_env) $(eco_route) $(eco_$(1)_route) \
 	  scripts/eco_attempts.sh $(eco_$(1)_route_openroad) eco/eco_route.tcl 2>&1 | tee $$(@D)/logs/2_route.log
 	@mv $$@.tmp $$@
 
 # Write the final views, and the final figures beside the frozen ones
-$(ECO_PNR)/$(1)/final.odb: $(ECO_PNR)/$(1)/2_route.odb flow/finish.tcl
+$(ECO_PNR)/$(1)/final.sum: $(ECO_PNR)/$(1)/2_route.odb flow/finish.tcl FORCE
+	@$$(call eco_sum,$$(filter-out FORCE,$$^) $(SET_RC) $(RCX_RULES),$(eco_$(1)_env) threads=$(ECO_THREADS))
+
+$(ECO_PNR)/$(1)/final.odb: $(ECO_PNR)/$(1)/final.sum
 	@echo "eco: $(1) route violations $$$$(grep -c 'violation type' $$(@D)/reports/eco_drc.rpt)"
 	@echo "eco: $(1) final views"
-	@set -o pipefail; env INPUT_ODB=$$< OUTPUT_ODB=$$@.tmp REPORTS=$$(@D)/reports SET_RC=$(SET_RC) \
+	@set -o pipefail; env INPUT_ODB=$(ECO_PNR)/$(1)/2_route.odb OUTPUT_ODB=$$@.tmp REPORTS=$$(@D)/reports SET_RC=$(SET_RC) \
 	  RCX_RULES=$(RCX_RULES) DEF=$$(@D)/final.def NETLIST=$$(@D)/final.v $(eco_$(1)_env) \
 	  $(ECO_OPENROAD) flow/finish.tcl 2>&1 | tee $$(@D)/logs/final.log
 	@join <(sort $$(@D)/reports/eco_frozen_summary.txt) <(sort $$(@D)/reports/final_summary.txt) \
@@ -218,9 +254,6 @@ eco-patch-fail: $(ECO_SYNTH)/sbs_bank/synth.json eco/cone_patch.py
 	    || { echo "eco-patch-fail: the wrong patch stopped for another reason"; exit 1; }
 	@echo "eco-patch-fail: PASS, the wrong class terms were caught by the simulation"
 
-# The top is patched against the patched partition's views
-$(ECO_PNR)/sbs/1_patch.odb: $(ECO_BANK_VIEWS)/sbs_bank_SS.lib
-
 # The bank stops before its views if the route left a violation
 $(ECO_PNR)/sbs_bank/eco_drc.ok: $(ECO_PNR)/sbs_bank/final.odb
 	@test -f $(ECO_PNR)/sbs_bank/reports/eco_drc.rpt
@@ -239,7 +272,10 @@ $(ECO_PNR)/sbs_bank/sbs_bank.gds: $(ECO_PNR)/sbs_bank/eco_drc.ok
 	@! grep -q "ERROR" $(@D)/logs/gds.log
 	@mv $(@D)/sbs_bank.tmp.gds $@
 
-$(ECO_PNR)/sbs/sbs.gds: $(ECO_PNR)/sbs/final.odb $(ECO_PNR)/sbs_bank/sbs_bank.gds scripts/place_gds_blocks.py
+$(ECO_PNR)/sbs/gds.sum: $(ECO_PNR)/sbs/final.odb $(ECO_PNR)/sbs_bank/sbs_bank.gds $(ECO_BANK_VIEWS)/sbs_bank.lef scripts/place_gds_blocks.py FORCE
+	@$(call eco_sum,$(filter-out FORCE,$^) $(ECO_PNR)/sbs/final.def,$(CELL_GDS) $(CELL_LEFS))
+
+$(ECO_PNR)/sbs/sbs.gds: $(ECO_PNR)/sbs/gds.sum
 	@echo "eco: sbs GDS"
 	@sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(ECO_BANK_VIEWS)/sbs_bank.lef,<lef-files>$(lef)</lef-files>)|' \
 	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(@D)/klayout.lyt
@@ -253,7 +289,11 @@ $(ECO_PNR)/sbs/sbs.gds: $(ECO_PNR)/sbs/final.odb $(ECO_PNR)/sbs_bank/sbs_bank.gd
 	@mv $(@D)/sbs.tmp.gds $@
 
 # Routed abstract of the patched bank, one corner a session
-$(ECO_BANK_VIEWS)/sbs_bank.lef: $(ECO_PNR)/sbs_bank/eco_drc.ok flow/routed_abstract.tcl flow/timing_model.tcl flow/timing.tcl $(sbs_bank_inputs)
+$(ECO_BANK_VIEWS)/abstract.sum: $(ECO_PNR)/sbs_bank/eco_drc.ok flow/routed_abstract.tcl flow/timing_model.tcl flow/timing.tcl $(sbs_bank_inputs) FORCE
+	@mkdir -p $(@D)
+	@$(call eco_sum,$(filter-out FORCE $(ECO_PNR)/sbs_bank/eco_drc.ok,$^) $(ECO_PNR)/sbs_bank/final.odb,$(LIBS_SS) $(LIBS_TT) $(LIBS_FF) $(ARC_DELAY_SS) $(ARC_DELAY_TT) $(ARC_DELAY_FF) threads=$(ECO_THREADS))
+
+$(ECO_BANK_VIEWS)/sbs_bank.lef: $(ECO_BANK_VIEWS)/abstract.sum
 	@mkdir -p $(@D)
 	@set -o pipefail; for corner in SS TT FF; do \
 	  echo "eco: sbs_bank routed abstract at $$corner"; \
