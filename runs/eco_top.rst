@@ -49,3 +49,63 @@ the new flops' clock or scan pins, or wires to the moved cells), the
 incremental global route that left ``_19768_`` partly routed, and then the
 detailed route, final views, ``make eco-compare-top`` and the sign-off of
 ``signoff/sbs_eco.toml``.
+
+Placement by connections, copied repeaters and a repair kept to the patch
+-------------------------------------------------------------------------
+
+The patch was made again against the top's final database of commit
+1326069 (the same 124 cells and 4 spares; ``patch.txt`` byte for byte as
+before) and placed anew by ``eco/eco_place_top.tcl``. The new flops of
+the merge (``u_merge.merge_priority``) read each bank's
+``candidate_priority`` pin straight. Counting a partition by its centre
+had put each flop inside the partition that drives it, 300 um from its
+clock tap, and the compare cells followed; the pins slewed at up to
+1,992 ps, which gave the -1,643 ps.
+
+1. Cells placed at the mean of the pins on their nets, a partition pin at
+   its own place, and the flops beside their clock tap: setup -126.5 ps
+   and hold -61.4 ps (SS) after the patch. Only the eight flops' D inputs
+   were then over the slew limit (up to 1,536 ps). With the top's 30%
+   slew margin, repair_design on placement estimates buffered 57 nets
+   with 138 buffers, most of them nets that the patch never touched.
+2. Each class bit now gets a copy of the repeater chain of the nearest
+   pin of the same partition that leads through buffers alone to a flop
+   (``candidate_timestamp[11]``, 1 to 5 buffers, 24 in all), each copy
+   at the place of the buffer it copies, and the new flop takes the
+   place and clock net of the flop at that chain's end
+   (``merge_timestamp[11]`` and the like). After the patch: setup
+   -80.2 ps at SS (TNS -451.2), hold -61.4 ps at SS and -43.9 ps at FF.
+   The repairs hold every net but the patch's own (dont_touch): repair
+   design then inserted 3 buffers on 2 nets, and the setup repair resized
+   5 cells and reached setup +23.1 ps at SS on the global routes, 149
+   cells added in all.
+3. Hold read -61.4 ps at SS and -43.9 ps at FF on 1,613 endpoints
+   (``u_read_rotator.read_slot[38]`` the worst), nearly all of them
+   outside the patch, with the same figures before and after the patch
+   was placed: the stage times every net on global-route estimates, the
+   clock nets too, where the frozen database had met +3.2 ps at FF on its
+   extracted parasitics. The hold repair, held to the patch's nets,
+   changed nothing. Which part of these misses is the estimate and which
+   is real was not settled.
+
+The database that this run wrote could not be read back: ``read_db``
+stopped on an assertion in ``dbDatabase::read`` (an index into a master's
+terminals). A copy of the stage that listed the instances before and
+after each repair found that repair_design, while it inserted its 3
+buffers (``wire20283`` to ``wire20285``, all on the copied chains), also
+removed two instances that no net of the patch touches:
+``g_ingress[0].u_ingress.in_data[62]``, a flop of the frozen design, and
+the fill cell ``FILLER_807_4270``. The same loss stopped earlier runs in
+other ways: the timer crashed (signal 11 in ``Search::arrivalsChanged``)
+at the next repair in three runs, with and without the held nets, on 1
+and on 3 threads; a buffer that repair_design put right after a partition
+pin (on ``eco_net_128``) gave an unreadable database in a separate
+session, and that net is now held as well. The stage takes fill out with
+``odb::dbInst_destroy`` (4,245 cells here) while the timer and the
+incremental global router are open, and the removed instances are the
+likely link, but this was not shown. Next: take the fill out in a session
+of its own ahead of the patch, or with the tool's own ``remove_fillers``,
+and check each repair's instance list against the one before it.
+
+The detailed route, final views, ``make eco-compare-top`` and the sign-off
+of ``signoff/sbs_eco.toml`` were not run.
