@@ -536,3 +536,9 @@ to +12.9 ps at SS and -2.4 to +5.6 ps at FF. Bank to top hold rose from
 +2.5 to +7.6 ps at FF (which of the ECO's 6 hold buffers sit on those
 paths was not traced). The closest hold is now +5.0 ps at FF in the shift
 mode.
+
+On the top's final database of commit 1326069 (the ECO stage's reroute of
+8 nets, same cells), ``make flat-timing FLAT_CPUS=11-14`` passed again
+with the same figures but two: setup at SS (func) +5.1 ps against +4.1,
+and bank to top setup at SS +59.8 ps against +58.8; hold at SS (func)
++12.0 ps against +12.9. The closest hold is still +5.0 ps at FF (shift).

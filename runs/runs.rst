@@ -579,6 +579,24 @@ is named in the last column.
      - 0
      - 6,268.3
      - ``sbs_route.rst``
+   * - sbs
+     - whole sign-off run on the final database of commit 1326069 (``make signoff-top``): SIGNOFF PASS, 30 checks; the run before it, with ``--record``, wrote the baseline row and failed only on the stale pending row
+     - +5.4
+     - 0
+     - +5.9
+     - -
+     - 0
+     - 6,268.3
+     - ``sbs_route.rst``
+   * - sbs
+     - service-class ECO, patch placed by its connections with copied repeaters, repair held to the patch's nets: setup met on global routes, but repair_design removed a frozen flop and a fill cell and the database could not be read back
+     - +23.1
+     - 0
+     - -43.9
+     - -
+     - -
+     - 6,286.7
+     - ``eco_top.rst``
 
 The placement entry checks, seen failing on purpose, are recorded in
 ``place_entry_checks.rst``.

@@ -1,4 +1,19 @@
 name,figure,value
+sbs,bench_cells_per_kcycle,1000
+sbs,bench_latency_cycles,24
+sbs,cell_area_um2,6268.26
+sbs,core_area_um2,95376.1
+sbs,die_area_um2,97081.8
+sbs,excepted_endpoints,2580
+sbs,exceptions,8
+sbs,hold_slack_ns,0.005874
+sbs,max_delays_ns,0.941
+sbs,period_ns,0.941
+sbs,power_mw,206.077
+sbs,setup_slack_ns,0.005407
+sbs,synth_cells,26815
+sbs,timed_endpoints,38812
+sbs,wire_length_um,775786
 sbs_bank,cell_area_um2,2775.24
 sbs_bank,core_area_um2,6198.72
 sbs_bank,die_area_um2,6508.51

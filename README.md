@@ -12,32 +12,31 @@ eight oldest-first selection trees.
 
 ![Routed top level of commit 3f5ba8f (the flow's final database): eight partitions in two rows, link logic in the west and east regions](runs/sbs_route.png)
 
-The design is **not signed off**. Both levels are synthesized at full size
-and placed on the designed floorplan. The bank partition, rebuilt from
-synthesis at commit 2ecc1f7, passes its whole sign-off run (SIGNOFF PASS,
-setup +14.4 ps at SS, hold +10.2 ps at FF, `runs/sbs_bank_route.rst`); its
-service-class ECO passes its own (SIGNOFF PASS, 285 cells added,
-`runs/eco_bank.rst`). The top has not passed one yet. At commit 3f5ba8f the
-flow wrote the top's final database for the first time: its ECO stage
-repairs setup, hold and the test-enable slews and routes only the nets it
-changed. The top's whole sign-off run on it (`make signoff-top`) passed 27
-checks, slack (setup +5.4 ps, hold +5.9 ps), electrical, clocks, DRC, IR
-drop (1.945%) and the benches among them, and failed routing and LVS on 7
-violations on M2 that the ECO's short route left around nets it had
-routed again, 3 of them shorts. The ECO stage now routes such nets once
-more (commit 1326069); on its database routing (0 violations), LVS, slack
-and electrical pass (`signoff run --only`), and the whole run of it had
-not ended when this was written (`runs/sbs_route.rst`). Flat timing of the
-element passes in both modes at SS, TT and FF (`runs/flat_timing.rst`).
-Only a SIGNOFF PASS at both levels signs the
-design off.
+The frozen design is **signed off** at both levels, each by its own
+whole sign-off run; the service-class ECO is not (see below), and a
+single `make signoff` from a clean checkout has not yet been run on this
+state. The bank partition, rebuilt from synthesis at commit 2ecc1f7,
+passes its whole sign-off run (SIGNOFF PASS, setup +14.4 ps at SS, hold
++10.2 ps at FF, `runs/sbs_bank_route.rst`); its service-class ECO passes
+its own (SIGNOFF PASS, 285 cells added, `runs/eco_bank.rst`). The top's
+final database of commit 1326069, written by the flow, passes its whole
+sign-off run (`make signoff-top`: SIGNOFF PASS sbs, 30 checks; setup
++5.4 ps at SS, hold +5.9 ps at FF, routing 0 violations, LVS and DRC
+clean, IR drop 1.945%, `runs/sbs_route.rst`), and its baseline row stands
+in `runs/signoff.csv`. Flat timing of the element, scan shift through all
+chains and the four-state reset check pass on the same databases
+(`runs/flat_timing.rst`, `runs/sbs_route.rst`). The top's service-class
+ECO meets setup on its global routes but has no database yet: the design
+repair of its stage removed a frozen flop and left a database that cannot
+be read back (`runs/eco_top.rst`). Only a SIGNOFF PASS at both levels
+signs a design off.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 941 ps | bank sign-off: +14.4 ps; bank service-class ECO sign-off: +12.1 ps; top sign-off on the flow's final database: +5.4 ps; flat: +4.1 ps | bank: commit 2ecc1f7, `runs/sbs_bank_route.rst` and `runs/eco_bank.rst`; top and flat: commit 3f5ba8f, `runs/sbs_route.rst` and `runs/flat_timing.rst`; earlier runs in `runs/runs.rst` |
-| hold at SS and FF | met | bank sign-off: +10.2 ps at FF; bank service-class ECO sign-off: +0.6 ps at FF; top sign-off on the flow's final database: +5.9 ps, met at SS, TT and FF in both modes; flat: +5.0 ps at FF (shift), +5.6 ps at FF (func) | as above |
+| core clock at SS (0.63 V, 100 C) | 941 ps | bank sign-off: +14.4 ps; bank service-class ECO sign-off: +12.1 ps; top sign-off (SIGNOFF PASS) on the flow's final database: +5.4 ps; flat: +5.1 ps | bank: commit 2ecc1f7, `runs/sbs_bank_route.rst` and `runs/eco_bank.rst`; top and flat: final database of commit 1326069, `runs/sbs_route.rst` and `runs/flat_timing.rst`; earlier runs in `runs/runs.rst` |
+| hold at SS and FF | met | bank sign-off: +10.2 ps at FF; bank service-class ECO sign-off: +0.6 ps at FF; top sign-off (SIGNOFF PASS) on the flow's final database: +5.9 ps, met at SS, TT and FF in both modes; flat: +5.0 ps at FF (shift), +5.6 ps at FF (func) | as above |
 | throughput | 1000 cells per 1000 cycles | 1000 | bench run `workload`, commit 08174e8 |
 | idle-link latency | at most 28 cycles | 24 (10 at best) | bench run `latency`, commit 08174e8 |
 | drops behind an obeying upstream | none | none, peak occupancy 244 of 256 | bench run `hotspot`, commit 08174e8 |
@@ -48,8 +47,8 @@ design off.
 | placed cells | about 203,000 | 208,321 routed (top 36,657, each bank 21,458) | `runs/targets.rst`, `make signoff` at commit 937661f |
 | SRAM macros | 16 | 16 | `runs/sbs_bank_place.rst` |
 | first global route of the top | no overflow | no overflow, strips at most 40.4% used | `runs/sbs_place.rst` |
-| static IR drop | 1.0% partition, 2.0% top | bank 0.78%; top, sign-off on the flow's final database: 1.945% (VDD), 1.907% (VSS), fed over its M9 pins (estimates: 2.5 mW per SRAM, typical-only SRAM model) | bank: `make signoff` at commit 937661f; top: commit 3f5ba8f, `runs/sbs_route.rst` |
-| DRC and LVS | clean | bank clean in its sign-off run; top, flow's final database of commit 3f5ba8f: DRC clean (on the deck's 207 of 1,035 windows), 7 router violations on M2, 3 of them shorts that LVS reports; of commit 1326069: routing 0 violations, LVS clean (DRC not yet run) | bank: commit 2ecc1f7; top: `runs/sbs_route.rst` |
+| static IR drop | 1.0% partition, 2.0% top | bank 0.78%; top, sign-off (SIGNOFF PASS) on the flow's final database of commit 1326069: 1.945% (VDD), 1.907% (VSS), fed over its M9 pins (estimates: 2.5 mW per SRAM, typical-only SRAM model) | bank: `make signoff` at commit 937661f; top: `runs/sbs_route.rst` |
+| DRC and LVS | clean | bank clean in its sign-off run; top, flow's final database of commit 1326069 (SIGNOFF PASS): routing 0 violations, LVS clean, DRC clean on the deck's 207 of 1,035 windows | bank: commit 2ecc1f7; top: `runs/sbs_route.rst` |
 
 ## RTL freeze
 
@@ -133,18 +132,21 @@ signoff/sbs_bank_eco.toml`): 285 cells added against the goal of 534, 0
 removed, 298 resized, setup +12.1 ps at SS, hold +0.6 ps at FF, and its row
 is in `runs/signoff.csv`. The change is inside the one bank master, so all
 eight partition instances of the top change. On the top's routed final
-database of commit 3f5ba8f the top's patch has 124 cells and takes 4
-spares (128 against the goal of 135); its placement step legalizes them
-but stops in the design repair (`runs/eco_top.rst`). The top's ECO
+database the top's patch has 124 cells and takes 4 spares (128 against
+the goal of 135); its placement step now places them by their
+connections, copies the repeater chain of a neighbouring bit ahead of
+each new flop (24 buffers) and meets setup on the global routes
+(+23.1 ps at SS), but its design repair removed a frozen flop and a fill
+cell and left a database that cannot be read back (`runs/eco_top.rst`).
+With the repeaters the cells added exceed the goal of 135, which was
+set from the synthesized growth of the merge alone and has not been
+revised. The top's ECO
 database, its sign-off and the hand-off views of the ECO do not exist
 yet.
 
 ## Open items
 
-- No whole sign-off run of the top has passed. On the final database of
-  the current flow routing, LVS, slack and electrical pass in a partial
-  run; its whole run, and so DRC, clocks and IR drop on it and the top's
-  record row, are open. The ECO stage ends its route after the router's
+- The top's ECO stage ends its route after the router's
   iteration 1, because the router reads the routed top back with about
   1,100 markers that sign-off does not find and, from its iteration 2 on,
   tears up wires around them and stops on pins without access (DRT-1231);
@@ -152,12 +154,17 @@ yet.
   more, from its input database.
 - No `make signoff` from a clean checkout has run since commit 937661f
   (`runs/make_signoff.rst`); it now also builds and signs the service-class
-  ECO.
-- The top's service-class ECO stops in its placement step on the routed
-  top: after the patch the top times at -1,643 ps of setup at SS on its
-  global routes, and the design repair stops with RSZ-0074
-  (`runs/eco_top.rst`). Its sign-off, the ECO's hand-off views and the
-  release have not been done.
+  ECO, whose top-level steps cannot pass until the top's ECO database
+  exists. The ECO's stages now rerun on a change of their inputs' content
+  (checksums, as in the frozen flow), so that such a run reuses the bank's
+  ECO from an existing build folder.
+- The top's service-class ECO has no database: in its placement step the
+  design repair removed a frozen flop (`g_ingress[0].u_ingress.in_data[62]`)
+  and a fill cell, and the database could not be read back; hold on the
+  stage's global-route estimates reads -43.9 ps at FF on 1,613 endpoints,
+  nearly all outside the patch, not settled between estimate and real
+  (`runs/eco_top.rst`). Its route, sign-off, the ECO's hand-off views and
+  the release have not been done.
 - The partition's timing views give, at TT and FF, the earliest
   clock-to-output of an output that several registers reach (up to 10 ps
   below the latest, `candidate_slot`), and time the partition's clock pin
