@@ -1,5 +1,42 @@
 # Service-class patch on the routed top
 
+# Take the fill out as the database is read
+# Fill taken out by odb::dbInst_destroy while the timer and the incremental
+# global router were open preceded a design repair that removed a frozen
+# flop (g_ingress[0].u_ingress.in_data[62]) and a fill cell beside its own
+# buffers, after which the database could not be read back. All fill is
+# therefore taken out by the placer's own command before anything is
+# timed; the route stage fills the rows again, as the frozen flow did.
+rename read_db read_db_default
+proc read_db {args} {
+  read_db_default {*}$args
+  remove_fillers
+  set left 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]] || [string match DECAP* [[$inst getMaster] getName]]} {
+      incr left
+    }
+  }
+  puts "eco: fill taken out before timing, $left fill or decap cells left"
+}
+
+# Stop if a repair removed a cell of the frozen design
+proc eco_check_kept {step} {
+  global master_before
+  set block [ord::get_db_block]
+  set lost {}
+  foreach name [array names master_before] {
+    if {[$block findInst $name] eq "NULL" && ![string match FILLER* $master_before($name)]
+        && ![string match DECAP* $master_before($name)]} {
+      lappend lost $name
+    }
+  }
+  if {[llength $lost] > 0} {
+    error "eco: $step removed [llength $lost] cells of the frozen design, such as [lrange $lost 0 4]"
+  }
+  puts "eco: $step kept every cell of the frozen design"
+}
+
 # Let the incremental global route end with overflow
 # The top's west region overflowed in the incremental global route of its
 # hold ECO (GRT-0116), and the detailed router then cleared it.
@@ -83,6 +120,7 @@ proc repair_timing {args} {
   eco_hold_other_nets
   repair_timing_default {*}$args -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   eco_release_other_nets
+  eco_check_kept "repair_timing [lindex $args 0]"
   if {$::env(HOLD_CELLS) ne ""} {
     set_dont_use $::env(HOLD_CELLS)
   }
@@ -102,6 +140,7 @@ proc repair_design {args} {
   eco_hold_other_nets
   repair_design_default -slew_margin $::env(SLEW_MARGIN) {*}$args
   eco_release_other_nets
+  eco_check_kept repair_design
 }
 
 # Place the patch's cells by their connections
