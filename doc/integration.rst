@@ -17,7 +17,7 @@ sign-off run (the top: SIGNOFF PASS, 30 checks, setup +5.4 ps at SS, hold
 +5.9 ps at FF; see the routing record of the top), and flat timing, scan
 shift and the four-state check pass on the same databases. One
 ``make signoff`` from a clean checkout has not yet run on this state, and
-the top's service-class ECO has no database yet. `Open figures`_ lists
+the top's service-class ECO is routed but not clean. `Open figures`_ lists
 the older figures that the rest of this document still gives.
 
 Unless a figure names another source, it comes from ``make signoff`` at

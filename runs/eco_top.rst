@@ -136,3 +136,21 @@ database and caught a name added to its list on purpose::
 All 8,863 flops are there, and the database reads back (44,827 cells
 without fill). The hold figures are those of the estimates described
 above.
+
+Detailed route
+--------------
+
+``make eco-route-top ECO_CPUS=8-14`` routed that database in the top's
+way (the router's iterations 0 and 1, 14 threads; 46.5 minutes, peak
+32.3 GB). The router left 2,486 markers after iteration 0 and 1,282 after
+iteration 1. 133 of those touch a net of the patch (55 shorts, 45
+end-of-line keep-outs, 14 end-of-line spacings, 11 metal spacings, 8 cut
+rules; 88 on M2, 32 on M3), nearly all around the merge near (410 to 416,
+115) um, where the 151 new cells were legalized among the merge's own
+registers; the other 1,149 are of the kind that the router reports on the
+routed top's untouched nets and sign-off does not find (see the routing
+record of the top). Unlike the frozen top's ECO stage, this route does not
+yet route the nets of its own violations once more, so these 133 stand.
+The final views were started after it; their figures, ``make
+eco-compare-top`` and the sign-off of ``signoff/sbs_eco.toml`` are not in
+this record.

@@ -597,6 +597,15 @@ is named in the last column.
      - -
      - 6,286.7
      - ``eco_top.rst``
+   * - sbs
+     - service-class ECO with all fill taken out before timing: placement step kept every frozen cell (setup +23.7 ps on global routes, hold on estimates -43.9 ps at FF); detailed route to the router's iteration 1: 1,282 markers, 133 of them (55 shorts) on the patch's nets around the merge
+     - +23.7
+     - 0
+     - -43.9
+     - -
+     - 1,282
+     - 6,287.0
+     - ``eco_top.rst``
 
 The placement entry checks, seen failing on purpose, are recorded in
 ``place_entry_checks.rst``.

@@ -26,9 +26,8 @@ clean, IR drop 1.945%, `runs/sbs_route.rst`), and its baseline row stands
 in `runs/signoff.csv`. Flat timing of the element, scan shift through all
 chains and the four-state reset check pass on the same databases
 (`runs/flat_timing.rst`, `runs/sbs_route.rst`). The top's service-class
-ECO meets setup on its global routes but has no database yet: the design
-repair of its stage removed a frozen flop and left a database that cannot
-be read back (`runs/eco_top.rst`). Only a SIGNOFF PASS at both levels
+ECO meets setup on its global routes, and its detailed route leaves 133
+violations on the patch's nets (`runs/eco_top.rst`). Only a SIGNOFF PASS at both levels
 signs a design off.
 
 ## Targets and results
@@ -136,8 +135,11 @@ database the top's patch has 124 cells and takes 4 spares (128 against
 the goal of 135); its placement step now places them by their
 connections, copies the repeater chain of a neighbouring bit ahead of
 each new flop (24 buffers) and meets setup on the global routes
-(+23.1 ps at SS), but its design repair removed a frozen flop and a fill
-cell and left a database that cannot be read back (`runs/eco_top.rst`).
+(+23.7 ps at SS), once all fill is taken out before anything is timed
+(taken out cell by cell while the timer was open, the design repair then
+removed a frozen flop); its detailed route, to the router's iteration 1,
+leaves 133 violations on the patch's nets around the merge, 55 of them
+shorts (`runs/eco_top.rst`).
 With the repeaters the cells added exceed the goal of 135, which was
 set from the synthesized growth of the merge alone and has not been
 revised. The top's ECO
@@ -158,13 +160,14 @@ yet.
   exists. The ECO's stages now rerun on a change of their inputs' content
   (checksums, as in the frozen flow), so that such a run reuses the bank's
   ECO from an existing build folder.
-- The top's service-class ECO has no database: in its placement step the
-  design repair removed a frozen flop (`g_ingress[0].u_ingress.in_data[62]`)
-  and a fill cell, and the database could not be read back; hold on the
-  stage's global-route estimates reads -43.9 ps at FF on 1,613 endpoints,
-  nearly all outside the patch, not settled between estimate and real
-  (`runs/eco_top.rst`). Its route, sign-off, the ECO's hand-off views and
-  the release have not been done.
+- The top's service-class ECO is routed but not clean: 133 router
+  violations (55 shorts) on the patch's nets around the merge, which its
+  route does not yet route again. Hold on the placement step's
+  global-route estimates reads -43.9 ps at FF on 1,613 endpoints, nearly
+  all outside the patch, not settled between estimate and real, and the
+  cells added (151 and 4 spares) exceed the goal of 135
+  (`runs/eco_top.rst`). Its final views, sign-off, the ECO's hand-off
+  views and the release have not been done.
 - The partition's timing views give, at TT and FF, the earliest
   clock-to-output of an output that several registers reach (up to 10 ps
   below the latest, `candidate_slot`), and time the partition's clock pin
