@@ -154,3 +154,10 @@ yet route the nets of its own violations once more, so these 133 stand.
 The final views were started after it; their figures, ``make
 eco-compare-top`` and the sign-off of ``signoff/sbs_eco.toml`` are not in
 this record.
+
+The top's incremental global route, ended with ``-allow_congestion`` and
+a ``-congestion_report_file``, also wrote its congestion report (3,037
+bytes) into the working folder under a garbled file name, once in each
+placement run of this record; one such file, written by the frozen top's
+ECO stage in an earlier session, had been committed under the name of a
+control character and was removed. The cause in the tool was not traced.
