@@ -151,9 +151,24 @@ registers; the other 1,149 are of the kind that the router reports on the
 routed top's untouched nets and sign-off does not find (see the routing
 record of the top). Unlike the frozen top's ECO stage, this route does not
 yet route the nets of its own violations once more, so these 133 stand.
-The final views were started after it; their figures, ``make
-eco-compare-top`` and the sign-off of ``signoff/sbs_eco.toml`` are not in
-this record.
+``make eco-final-top`` then wrote the final views (extracted
+parasitics, 3 threads):
+
+.. code-block:: text
+
+   final: cells 35976
+   final: flops 8863
+   final: setup_wns_ss_ps -148.8      (TNS -996.0; all 8 u_merge.winner_slot D inputs, -102.8 to -148.8)
+   final: hold_wns_ss_ps 17.1
+   final: hold_wns_ff_ps 4.0          (TNS 0)
+
+On extracted parasitics hold is met at SS and FF (+4.0 ps at FF, against
++3.2 ps on the frozen database's), so the -43.9 ps of the placement
+step's estimates was the estimate's. Setup misses by 148.8 ps at SS on
+the eight ``winner_slot`` inputs, where the global routes had read
++23.7 ps; the paths were not read, and the route's 133 violations lie on
+the same nets. ``make eco-compare-top``, the GDS and the sign-off of
+``signoff/sbs_eco.toml`` were not run.
 
 The top's incremental global route, ended with ``-allow_congestion`` and
 a ``-congestion_report_file``, also wrote its congestion report (3,037

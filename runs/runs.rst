@@ -606,6 +606,15 @@ is named in the last column.
      - 1,282
      - 6,287.0
      - ``eco_top.rst``
+   * - sbs
+     - service-class ECO, final views of that route (extracted): setup misses on the 8 ``u_merge.winner_slot`` inputs, hold met
+     - -148.8
+     - -996.0
+     - +4.0
+     - -
+     - 1,282
+     - 6,287.0
+     - ``eco_top.rst``
 
 The placement entry checks, seen failing on purpose, are recorded in
 ``place_entry_checks.rst``.

@@ -163,11 +163,12 @@ yet.
 - The top's service-class ECO is routed but not clean: 133 router
   violations (55 shorts) on the patch's nets around the merge, which its
   route does not yet route again. Hold on the placement step's
-  global-route estimates reads -43.9 ps at FF on 1,613 endpoints, nearly
-  all outside the patch, not settled between estimate and real, and the
-  cells added (151 and 4 spares) exceed the goal of 135
-  (`runs/eco_top.rst`). Its final views, sign-off, the ECO's hand-off
-  views and the release have not been done.
+  global-route estimates read -43.9 ps at FF on 1,613 endpoints, nearly
+  all outside the patch; on the final views' extracted parasitics hold is
+  met (+4.0 ps at FF) but setup misses by 148.8 ps at SS on the merge's
+  eight `winner_slot` inputs. The cells added (151 and 4 spares) exceed
+  the goal of 135 (`runs/eco_top.rst`). Its GDS, sign-off, the ECO's
+  hand-off views and the release have not been done.
 - The partition's timing views give, at TT and FF, the earliest
   clock-to-output of an output that several registers reach (up to 10 ps
   below the latest, `candidate_slot`), and time the partition's clock pin
