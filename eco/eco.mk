@@ -160,6 +160,13 @@ eco-route-top: $(ECO_PNR)/sbs/2_route.odb
 eco-final-top: $(ECO_PNR)/sbs/final.odb
 eco-gds-top: $(ECO_PNR)/sbs/sbs.gds
 
+# The routed database that the final views are written from, and the
+# report of its last detailed route
+eco_sbs_bank_routed := 2_route
+eco_sbs_bank_drc := $(ECO_PNR)/sbs_bank/reports/eco_drc.rpt
+eco_sbs_routed := 3_repair
+eco_sbs_drc := $(ECO_PNR)/sbs/reports/repair/eco_drc.rpt
+
 # One level: $(call eco_level,DESIGN)
 define eco_level
 $(ECO_PNR)/$(1)/patch.sum: $(ECO_SYNTH)/$(1)/synth.json eco/cone_patch.py FORCE
@@ -198,13 +205,13 @@ $(ECO_PNR)/$(1)/2_route.odb: $(ECO_PNR)/$(1)/2_route.sum
 	@mv $$@.tmp $$@
 
 # Write the final views, and the final figures beside the frozen ones
-$(ECO_PNR)/$(1)/final.sum: $(ECO_PNR)/$(1)/2_route.odb flow/finish.tcl FORCE
+$(ECO_PNR)/$(1)/final.sum: $(ECO_PNR)/$(1)/$(eco_$(1)_routed).odb flow/finish.tcl FORCE
 	@$$(call eco_sum,$$(filter-out FORCE,$$^) $(SET_RC) $(RCX_RULES),$(eco_$(1)_env) threads=$(ECO_THREADS))
 
 $(ECO_PNR)/$(1)/final.odb: $(ECO_PNR)/$(1)/final.sum
-	@echo "eco: $(1) route violations $$$$(grep -c 'violation type' $$(@D)/reports/eco_drc.rpt)"
+	@echo "eco: $(1) route violations $$$$(grep -c 'violation type' $(eco_$(1)_drc))"
 	@echo "eco: $(1) final views"
-	@set -o pipefail; env INPUT_ODB=$(ECO_PNR)/$(1)/2_route.odb OUTPUT_ODB=$$@.tmp REPORTS=$$(@D)/reports SET_RC=$(SET_RC) \
+	@set -o pipefail; env INPUT_ODB=$(ECO_PNR)/$(1)/$(eco_$(1)_routed).odb OUTPUT_ODB=$$@.tmp REPORTS=$$(@D)/reports SET_RC=$(SET_RC) \
 	  RCX_RULES=$(RCX_RULES) DEF=$$(@D)/final.def NETLIST=$$(@D)/final.v $(eco_$(1)_env) \
 	  $(ECO_OPENROAD) flow/finish.tcl 2>&1 | tee $$(@D)/logs/final.log
 	@join <(sort $$(@D)/reports/eco_frozen_summary.txt) <(sort $$(@D)/reports/final_summary.txt) \
@@ -215,6 +222,51 @@ endef
 
 $(eval $(call eco_level,sbs_bank))
 $(eval $(call eco_level,sbs))
+
+# The top's repair on its extracted route
+# The patch stage repairs on global-route estimates, which read setup
+# +23.7 ps at SS on the merge's winner_slot inputs, where the extracted
+# detailed route gave -148.8 ps: the patch puts four cells in series inside
+# the merge's compare (eco_cell_67, spare_0_8, spare_1_8, eco_cell_75), and
+# that path from merge_timestamp[76] runs through 15 cells (runs/eco_top.rst).
+# This stage times the routed top on its own extraction and repairs it as
+# the frozen top's ECO stage does (flow/eco_hold_top.tcl): setup, then hold
+# at both corners, the changed cells legalized, and their nets routed again
+# with the nets of the route's markers that lie on the patch's nets
+# (eco/patch_markers.tcl). Its setup margin is 10 ps, twice the frozen
+# stage's, since the nets of the compare are routed once more afterwards.
+.PHONY: eco-repair-top
+eco-repair-top: $(ECO_PNR)/sbs/3_repair.odb
+eco_sbs_repair := SETUP_MARGIN=10 HOLD_MARGIN=5 LOAD_BUFFER=BUFx4_ASAP7_75t_R LOAD_RADIUS=20 \
+  HOLD_DELAY_CELL=HB2xp67_ASAP7_75t_R HOLD_DELAY_SETUP=200 END_ITERATION=1 ROUTE_ATTEMPTS=3 FILL_WINDOW=3 \
+  FILL_CELLS="$(FILL_CELLS)" SHORT_RESTARTS=1
+
+$(ECO_PNR)/sbs/2_route_spef.sum: $(ECO_PNR)/sbs/2_route.odb flow/eco_extract.tcl FORCE
+	@$(call eco_sum,$(filter-out FORCE,$^) $(RCX_RULES),extract)
+
+$(ECO_PNR)/sbs/2_route.spef: $(ECO_PNR)/sbs/2_route_spef.sum
+	@echo "eco: sbs extraction of the detailed route"
+	@set -o pipefail; env INPUT_ODB=$(ECO_PNR)/sbs/2_route.odb SPEF=$@.tmp RCX_RULES=$(RCX_RULES) \
+	  $(ECO_OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(ECO_PNR)/sbs/logs/2_extract.log
+	@mv $@.tmp $@
+
+$(ECO_PNR)/sbs/3_repair.sum: $(ECO_PNR)/sbs/2_route.odb $(ECO_PNR)/sbs/2_route.spef $(ECO_PNR)/sbs/1_patch.odb \
+  eco/patch_markers.tcl flow/eco_hold_top.tcl flow/eco_hold.tcl flow/eco_restart.tcl scripts/eco_attempts.sh \
+  flow/corners.tcl $(eco_sbs_inputs) FORCE
+	@$(call eco_sum,$(filter-out FORCE,$^) $(ECO_PNR)/sbs/reports/eco_drc.rpt $(SET_RC),$(eco_sbs_env) $(eco_sbs_repair) threads=$(TOP_ROUTE_THREADS))
+
+$(ECO_PNR)/sbs/3_repair.odb: $(ECO_PNR)/sbs/3_repair.sum
+	@echo "eco: sbs repair on the extracted route"
+	@mkdir -p $(@D)/reports/repair
+	@rm -f $(@D)/reports/repair/eco_drc.rpt $(@D)/reports/repair/eco_short_restarts.txt
+	@set -o pipefail; env PATCH_ODB=$(@D)/1_patch.odb ROUTE_DRC=$(@D)/reports/eco_drc.rpt \
+	  MARKERS=$(@D)/reports/repair/patch_drc.rpt $(ECO_OPENROAD) eco/patch_markers.tcl 2>&1 | tee $(@D)/logs/3_markers.log
+	@set -o pipefail; env INPUT_ODB=$(@D)/2_route.odb OUTPUT_ODB=$@.tmp REPORTS=$(@D)/reports/repair SET_RC=$(SET_RC) \
+	  SPEF=$(@D)/2_route.spef ROUTE_DRC=$(@D)/reports/repair/patch_drc.rpt \
+	  RESTART_NETS=$(@D)/reports/repair/eco_restart_nets.txt SHORT_RESTART_LOG=$(@D)/reports/repair/eco_short_restarts.txt \
+	  $(eco_sbs_env) $(eco_sbs_repair) scripts/eco_attempts.sh $(TOP_ROUTE_OPENROAD) flow/eco_hold_top.tcl \
+	  2>&1 | tee $(@D)/logs/3_repair.log
+	@mv $@.tmp $@
 
 # Preview the top's patch against its frozen netlist
 # This counts and simulates the top's patch before the patched bank has

@@ -615,6 +615,15 @@ is named in the last column.
      - 1,282
      - 6,287.0
      - ``eco_top.rst``
+   * - sbs
+     - service-class ECO, repair on the extracted route (``make eco-repair-top``), two route attempts, then final views: setup -148.8 to -1.5 ps, 65 markers (22 shorts) left on the nets routed again
+     - -1.5
+     - -1.5
+     - +6.7
+     - -
+     - 1,169
+     - 6,288.1
+     - ``eco_top.rst``
 
 The placement entry checks, seen failing on purpose, are recorded in
 ``place_entry_checks.rst``.

@@ -17,13 +17,18 @@ gds = "build/eco/pnr/sbs/sbs.gds"
 start = "build/pnr/sbs/final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# Cells the ECO may add at the top. The bound is the growth of the merge
-# synthesized alone from the frozen to the patched RTL (1,469 to 1,604
-# cells), eight class flip-flops among them, an estimate until
-# eco-compare-top has measured the ECO database.
+# Cells the ECO may add at the top: the growth of the merge synthesized
+# alone from the frozen to the patched RTL (1,469 to 1,604 cells, eight
+# class flip-flops among them), 135; the repeaters that the frozen top has
+# between the bank pins that the new flops read and a merge flop, copied
+# ahead of each new flop, 24 (the chain of candidate_timestamp[11] of each
+# bank on the frozen database, 1 to 5 buffers); and a tenth of those 159
+# for the repairs on the global routes and on the extracted route, 16.
+# The first bound, 135, held the synthesized growth alone and was raised
+# once the ECO database showed the repeaters (runs/eco_top.rst).
 [[goal]]
 figure = "cells_added"
-max = 135
+max = 175
 
 # The SRAM sits inside every bank partition. Its own model stands in for
 # the kit's, whose ports differ from the LEF, and its Liberty is typical only.

@@ -85,7 +85,7 @@ first make create it.
 | `make abstract-routed-top`, `make budgets-bank` | the top's LEF, Liberty at SS, TT and FF (one OpenROAD session a corner) and port budgets, and the bank's port budgets, from the routed databases; `make signoff` writes both last |
 | `make handoff` | copies, for the frozen design and for the service-class ECO, both levels' GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, port budgets, the SDC by mode and the flat timing reports into `build/handoff/` with `MANIFEST.txt`, and fails if a view is missing (`make handoff-fail` shows this) |
 | `make eco-src`, `make eco-bench` | the service-class ECO's patched copy of the sources in `build/eco/src` (`make eco-src-fail` shows a fuzzed or repeated patch stopping it), and both benches on it |
-| `make eco-synth-bank`, `make eco-place-bank`, `make eco-route-bank`, `make eco-final-bank`, `make eco-gds-bank`, `make eco-abstract-bank`, and the same for the top | the ECO stage on the routed databases: the patched netlist, the changed registers' cones brought into a copy of the routed database, placement and repair, the incremental route, and the final views in `build/eco/pnr` |
+| `make eco-synth-bank`, `make eco-place-bank`, `make eco-route-bank`, `make eco-final-bank`, `make eco-gds-bank`, `make eco-abstract-bank`, and the same for the top, whose `make eco-repair-top` follows its route | the ECO stage on the routed databases: the patched netlist, the changed registers' cones brought into a copy of the routed database, placement and repair, the incremental route, on the top a repair on the extracted route with the patch's route markers routed again, and the final views in `build/eco/pnr` |
 | `make signoff-eco-bank`, `make signoff-eco-top`, `make eco-flat-timing`, `make eco-scan-shift`, `make eco-four-state` | the sign-off run of each ECO level (`signoff/sbs_bank_eco.toml`, `signoff/sbs_eco.toml`), and flat timing, scan shift and four-state on the ECO assembly, each in folders of its own under `build/eco` |
 | `make eco-compare-bank`, `make eco-compare-top` | the ECO database against the frozen one: cells added, removed, resized and moved, changed partition instances, and any moved pin (`make eco-compare-test` shows the counts on a database altered on purpose) |
 
