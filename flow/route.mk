@@ -76,9 +76,15 @@ $(eval $(call route_stage,sbs_bank,13_eco,12_detail_route,flow/eco_hold.tcl,$(ba
 $(eval $(call route_stage,sbs_bank,final,13_eco,flow/finish.tcl,$(bank_finish),$(PNR)/sbs_bank/eco_drc.ok))
 
 # Extract a routed level for the ECO
-$(PNR)/%/12_detail_route.spef: $(PNR)/%/12_detail_route.odb flow/eco_extract.tcl
+# The extraction reruns when the content of its inputs changes, as the
+# stages do: the parasitics file carries the time it was written, so a
+# rerun on a fresh checkout would change the ECO stage's checksum.
+$(PNR)/%/12_detail_route_spef.sum: $(PNR)/%/12_detail_route.odb flow/eco_extract.tcl FORCE
+	@{ sha256sum $(filter-out FORCE,$^) $(RCX_RULES) | cut -d' ' -f1; echo 'extract threads=$(ROUTE_THREADS)'; } | scripts/update_sum.sh $@
+
+$(PNR)/%/12_detail_route.spef: $(PNR)/%/12_detail_route_spef.sum
 	@echo "pnr: $* extraction for the ECO"
-	@set -o pipefail; env INPUT_ODB=$< SPEF=$@.tmp RCX_RULES=$(RCX_RULES) \
+	@set -o pipefail; env INPUT_ODB=$(PNR)/$*/12_detail_route.odb SPEF=$@.tmp RCX_RULES=$(RCX_RULES) \
 	  $(ROUTE_OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(PNR)/$*/logs/eco_extract.log
 	@mv $@.tmp $@
 
@@ -113,7 +119,11 @@ $(PNR)/sbs_bank/sbs_bank.gds: $(PNR)/sbs_bank/final.odb
 export ARC_DELAY_SS := max
 export ARC_DELAY_TT := min
 export ARC_DELAY_FF := min
-$(BANK_ROUTED_ABSTRACT)/sbs_bank.lef: $(PNR)/sbs_bank/final.odb flow/routed_abstract.tcl flow/timing_model.tcl flow/timing.tcl $(sbs_bank_inputs)
+$(BANK_ROUTED_ABSTRACT)/abstract.sum: $(PNR)/sbs_bank/final.odb flow/routed_abstract.tcl flow/timing_model.tcl flow/timing.tcl $(sbs_bank_inputs) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; echo '$(bank_routed_abstract) $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) $(ARC_DELAY_SS) $(ARC_DELAY_TT) $(ARC_DELAY_FF) threads=$(ROUTE_THREADS)'; } | scripts/update_sum.sh $@
+
+$(BANK_ROUTED_ABSTRACT)/sbs_bank.lef: $(BANK_ROUTED_ABSTRACT)/abstract.sum
 	@mkdir -p $(@D)
 	@set -o pipefail; for corner in SS TT FF; do \
 	  echo "pnr: sbs_bank routed abstract at $$corner"; \
@@ -216,7 +226,10 @@ $(PNR)/sbs/reports/eco_drc.rpt: $(PNR)/sbs/13_eco.odb
 	@echo "pnr: sbs ECO route violations $$(grep -c 'violation type' $@)"
 
 # Stream the top with the partition's layout as a cell of its own
-$(PNR)/sbs/sbs.gds: $(PNR)/sbs/final.odb $(PNR)/sbs_bank/sbs_bank.gds scripts/place_gds_blocks.py
+$(PNR)/sbs/gds.sum: $(PNR)/sbs/final.odb $(PNR)/sbs_bank/sbs_bank.gds scripts/place_gds_blocks.py FORCE
+	@{ sha256sum $(filter-out FORCE,$^) $(PNR)/sbs/final.def $(TOP_BANK_VIEWS)/sbs_bank.lef | cut -d' ' -f1; echo '$(CELL_GDS) $(CELL_LEFS)'; } | scripts/update_sum.sh $@
+
+$(PNR)/sbs/sbs.gds: $(PNR)/sbs/gds.sum
 	@echo "pnr: sbs GDS"
 	@sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(TOP_BANK_VIEWS)/sbs_bank.lef,<lef-files>$(lef)</lef-files>)|' \
 	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(PNR)/sbs/klayout.lyt
