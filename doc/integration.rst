@@ -16,8 +16,11 @@ the top level's final database of commit 1326069 each passed a whole
 sign-off run (the top: SIGNOFF PASS, 30 checks, setup +5.4 ps at SS, hold
 +5.9 ps at FF; see the routing record of the top), and flat timing, scan
 shift and the four-state check pass on the same databases. One
-``make signoff`` from a clean checkout has not yet run on this state, and
-the top's service-class ECO is routed but not clean. `Open figures`_ lists
+``make signoff`` from a fresh clone of commit 007908e, on the build folder
+that held every stage, repeated both passes (the top: 29 checks, the same
+setup and hold) and the targets, flat timing, scan shift and four-state
+steps (run record *Whole sign-off from a clean checkout*, section Commit
+007908e). The top's service-class ECO is routed but not clean. `Open figures`_ lists
 the older figures that the rest of this document still gives.
 
 Unless a figure names another source, it comes from ``make signoff`` at

@@ -119,7 +119,7 @@ eco_sbs_bank_env := SDC=$(BANK_SDC) LIBS_SLOW="$(LIBS_SS)" LIBS_FAST="$(LIBS_FF)
 eco_sbs_env := SDC=$(TOP_SDC) LIBS_SLOW="$(LIBS_SS) $(ECO_BANK_VIEWS)/sbs_bank_SS.lib" \
   LIBS_FAST="$(LIBS_FF) $(ECO_BANK_VIEWS)/sbs_bank_FF.lib" CLOCK_PORT=clk \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 ROUTE_MODE=incremental HOLD_CELLS="HB*_ASAP7_75t_R" HOLD_BUFFER_PERCENT=50 \
-  SLEW_MARGIN=30 ECO_PLACE_ROUNDS=12 ECO_PLACE_FANOUT=32
+  SLEW_MARGIN=30 ECO_PLACE_ROUNDS=12 ECO_PLACE_FANOUT=32 ECO_PLACE_PADDING=4
 # The setup margin covers the loss from the global route's estimate to the
 # extracted detailed route, since the setup repair only sizes cells and no
 # stage repairs after the route: 8.8 ps on the bank of commit 2ecc1f7

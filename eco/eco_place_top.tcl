@@ -461,6 +461,24 @@ proc detailed_placement {args} {
     puts "eco: $removed fill cells taken out around [llength $placed] cells placed by their connections\
       and $moved cells moved out of the partitions"
   }
+
+  # Keep free sites beside each cell that the legalizer may move
+  # Placed at the mean of their pins, the patch's cells all went into the
+  # merge's own cluster, which filled 58.5% of the 15 by 14 um about
+  # (412, 111) um on the frozen database and 64.4% with them (34% over the
+  # 32 by 22 um around it). Two attempts of the route then left 88 and 65
+  # markers there on the nets that they routed, 22 of them shorts on M2 and
+  # M3 between pins and wires of neighbouring cells. ECO_PLACE_PADDING sites
+  # on each side of every such cell spread them into the free sites around
+  # the cluster and leave room for their pins' access.
+  set padded 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+      dpl::set_padding_inst $inst $::env(ECO_PLACE_PADDING) $::env(ECO_PLACE_PADDING)
+      incr padded
+    }
+  }
+  puts "eco: $padded cells legalized with $::env(ECO_PLACE_PADDING) free sites on each side"
   detailed_placement_default {*}$args
 }
 

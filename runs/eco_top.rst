@@ -257,3 +257,12 @@ routing and LVS; the setup miss of 1.5 ps; the cause of the density at
 the merge (every cell of the patch placed at the mean of its pins, which
 lie in the merge's own cluster) and a placement that spreads the patch
 into the free sites around it.
+
+Next placement, not yet run
+---------------------------
+
+``eco/eco_place_top.tcl`` now legalizes every cell that it may move with
+4 free sites on each side (``ECO_PLACE_PADDING=4`` in ``eco/eco.mk``), so
+that the patch spreads into the free sites around the merge's cluster. The
+change reruns the top's ECO from its placement step; no run of it has
+been made, and the figures above are those of the unpadded placement.

@@ -222,3 +222,80 @@ in ``build/`` (flow of commit d47d9f2) then passed all 22 runs on the
 synthesized netlist and on the final netlist, from three random starts and
 from all ones. The top's function checks (lock, design, bench, coverage,
 mutants) passed with the changed bench.
+
+Commit 48cc91a, stopped
+-----------------------
+
+``make signoff`` from a fresh clone of commit 48cc91a, with ``build/``
+linked to the build folder that held every stage, was stopped after a
+minute. The clone gives every committed file a new time, and three rules
+still went by dates: the extraction that the bank's ECO stage reads
+(``12_detail_route.spef``, after ``flow/eco_extract.tcl``), the bank's
+routed abstract and the top's GDS. The extraction ran again, and since
+the parasitics file carries the time it was written, the checksum of the
+bank's ECO stage changed and the stage started again, which would have
+rebuilt the bank and then the whole top. Extracted twice from the same
+database, the two files differ in their ``*DATE`` line only. Commit
+007908e gives the three rules checksums of their inputs' content, as the
+stages have; the stage's own checksum and the new ones were written from
+the files as they stood, and the databases were kept. The run had also
+removed the bank's ECO route report (``reports/eco_drc.rpt``), which the
+stage removes before it runs; the bank's whole sign-off of commit 2ecc1f7
+had found no routing violation.
+
+Commit 007908e
+--------------
+
+``make signoff`` ran from a fresh clone of commit 007908e, with ``build/``
+linked to the build folder that held every stage and an empty home
+folder, at the flow's default CPU sets. It started at 20:51 UTC. Each
+stage's checksum held, so no layout was rebuilt: the syntheses ran again
+(their rule goes by dates) and gave the same netlists, and the top's
+abstract and the ECO top's GDS, which had never been written, were
+written. The steps that had ended by 22:30 UTC, as the run printed them::
+
+   step             verdict  time     log
+   synth-bank       PASS     0:00:24  build/signoff/logs/synth-bank.log
+   layout-bank      PASS     0:00:01  build/signoff/logs/layout-bank.log
+   synth-top        PASS     0:00:37  build/signoff/logs/synth-top.log
+   layout-top       PASS     0:00:02  build/signoff/logs/layout-top.log
+   scan-shift-bank  PASS     0:00:24  build/signoff/logs/scan-shift-bank.log
+   targets          PASS     0:02:45  build/signoff/logs/targets.log
+   scan-shift-top   PASS     0:06:08  build/signoff/logs/scan-shift-top.log
+   four-state-bank  PASS     0:00:04  build/signoff/logs/four-state-bank.log
+   four-state-top   PASS     0:01:36  build/signoff/logs/four-state-top.log
+   views-bank       PASS     0:00:40  build/signoff/logs/views-bank.log
+   flat-timing      PASS     0:14:14  build/signoff/logs/flat-timing.log
+   views-top        PASS     0:06:54  build/signoff/logs/views-top.log
+   signoff-bank     PASS     0:19:05  build/signoff/logs/signoff-bank.log
+   eco-layout-bank  PASS     0:00:00  build/signoff/logs/eco-layout-bank.log
+   eco-layout-top   PASS     0:00:30  build/signoff/logs/eco-layout-top.log
+   eco-scan-shift   PASS     0:03:47  build/signoff/logs/eco-scan-shift.log
+   eco-four-state   PASS     0:01:10  build/signoff/logs/eco-four-state.log
+   eco-flat-timing  FAIL     0:15:13  build/signoff/logs/eco-flat-timing.log
+   signoff-top      PASS     1:12:32  build/signoff/logs/signoff-top.log
+
+The frozen design:
+
+- ``SIGNOFF PASS sbs_bank: 28 passed`` (setup +14.4 ps at SS, hold
+  +10.2 ps at FF, the figures of commit 2ecc1f7).
+- ``SIGNOFF PASS sbs: 29 passed`` on the top's final database of commit
+  1326069: setup +5.4 ps at SS, hold +5.9 ps at FF, routing, LVS and DRC
+  clean, IR drop 1.945% of VDD (estimate), power 206.1 mW (estimate: 2.5 mW per
+  SRAM, typical-only SRAM model).
+- Flat timing: setup +5.1 ps at SS (func), hold +5.0 ps at FF (shift),
+  top to bank hold +6.6 ps and bank to top hold +7.6 ps at FF.
+- Targets: every judged figure passed (``targets.rst``, written by this
+  run): SLVT share 19.8% in the bank, 2.9% at the top, 16.9% of the
+  205,729 cells of the element.
+- Scan shift through all four chains of the top (8,264, 8,256, 8,790 and
+  59 flops) and both of the bank, and the four-state check of both
+  levels: PASS.
+
+The service-class ECO: scan shift (chain 2 now 8,798 flops) and
+four-state passed on the ECO assembly; its flat timing failed on the
+top's one setup miss, ``u_merge.winner_slot[5]`` at -1.5 ps in func at
+SS (hold +0.6 ps at FF, the bank ECO's own margin), which no row of
+``signoff/pending`` lists. ``signoff-eco-bank`` started at 22:23 and
+``signoff-eco-top`` waits for it; neither had ended when this record was
+written, so the run's summary and its result are not recorded here.

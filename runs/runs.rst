@@ -624,6 +624,24 @@ is named in the last column.
      - 1,169
      - 6,288.1
      - ``eco_top.rst``
+   * - both
+     - ``make signoff`` from a fresh clone of commit 48cc91a, stopped after a minute: a date-based rule extracted the bank again and restarted its ECO stage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``make_signoff.rst``
+   * - both
+     - ``make signoff`` from a fresh clone of commit 007908e, no layout rebuilt: SIGNOFF PASS on both levels, targets, flat timing, scan shift and four-state pass; ECO flat timing fails on the top's 1.5 ps setup miss; ECO sign-off steps not ended at the record
+     - +5.4
+     - 0
+     - +5.9
+     - -
+     - 0
+     - 6,268.3
+     - ``make_signoff.rst``
 
 The placement entry checks, seen failing on purpose, are recorded in
 ``place_entry_checks.rst``.
