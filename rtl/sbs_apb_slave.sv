@@ -38,6 +38,7 @@ module sbs_apb_slave
   logic       is_route;
   logic       access_error;
   logic       start;
+  logic       access_phase;
   logic       busy;
 
   // Synchronize the reset and the core's signals
@@ -72,6 +73,12 @@ module sbs_apb_slave
   // Start on a setup phase, or on an access phase held over a reset
   assign start = apb_psel && !(apb_penable && apb_pready) && !busy;
 
+  // The core's answer completes only an access phase on the bus. A master
+  // that ended its access at an APB reset may have begun the next one
+  // before the reset reaches these registers; that access then waits and
+  // gets a handshake of its own.
+  assign access_phase = apb_psel && apb_penable;
+
   // Answer locally, or pass the access to the core
   // A new request waits for the acknowledge of the last one to fall, which
   // after an APB reset can take a few cycles.
@@ -82,8 +89,8 @@ module sbs_apb_slave
       request     <= 1'b0;
       busy        <= 1'b0;
     end else if (busy) begin
-      apb_pready  <= acknowledge_synced || core_in_reset;
-      apb_pslverr <= !acknowledge_synced && core_in_reset;
+      apb_pready  <= access_phase && (acknowledge_synced || core_in_reset);
+      apb_pslverr <= access_phase && !acknowledge_synced && core_in_reset;
       request     <= !acknowledge_synced && !core_in_reset;
       busy        <= !acknowledge_synced && !core_in_reset;
     end else if (start && (access_error || !is_core || core_in_reset)) begin

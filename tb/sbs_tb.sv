@@ -1940,6 +1940,15 @@ module sbs_tb;
       wait_cycles(100);
     end
 
+    // A core access abandoned at an APB reset in its second wait state, with
+    // the next access started at once, during the reset: the next access
+    // must get its own full handshake, not the abandoned access's answer.
+    for (int variant = 0; variant < 2; variant++) begin
+      apb_abandon_then_access(variant == 1, table_value);
+      expect_read(ADDRESS_STATUS, 32'h1, 1'b0);
+      wait_cycles(100);
+    end
+
     // Read back the route table
     for (int destination = 0; destination < 64; destination++) begin
       apb_read(ADDRESS_ROUTE + 12'(4 * destination), value, error);
@@ -1953,6 +1962,80 @@ module sbs_tb;
       end
     end
     $display("cycle %0d: route table intact after the APB resets", cycle);
+  endtask
+
+  // Abandon a core access at an APB reset that falls in its second wait
+  // state and start the next access right after, during the reset: a read
+  // of ROUTE[44] after an abandoned CELLS_SENT read, held over a 0.35 ns
+  // pulse, or a write of ROUTE[45] after an abandoned ROUTE[63] write, held
+  // over a reset of two periods.
+  task automatic apb_abandon_then_access(input bit write, ref logic [31:0] table_value [64]);
+    int waits;
+    int entry;
+    logic [31:0] value;
+    logic [31:0] written;
+    bit error;
+    entry = write ? 45 : 44;
+    written = 32'hA7;
+    while (apb_busy) begin
+      @(apb_served);
+    end
+    apb_busy = 1'b1;
+    // Setup phase of the abandoned access, sampled at E0
+    @(negedge apb_clk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = write ? ADDRESS_ROUTE + 12'(4 * 63) : ADDRESS_CELLS_SENT;
+    apb_pwdata = 32'h55;
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    // E1 is the first wait state; the reset falls before E2 and the master
+    // ends its access there
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    if (!write) begin
+      #0.35;
+      apb_rst_n = 1'b1;
+    end
+    // Setup phase of the next access, sampled at E3
+    @(negedge apb_clk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = ADDRESS_ROUTE + 12'(4 * entry);
+    apb_pwdata = write ? written : 32'h0;
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    if (write) begin
+      apb_rst_n = 1'b1;
+    end
+    waits = 0;
+    while (apb_pready !== 1'b1 && waits < APB_TIMEOUT) begin
+      @(negedge apb_clk);
+      waits++;
+    end
+    value = apb_prdata;
+    error = apb_pslverr;
+    @(negedge apb_clk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_busy = 1'b0;
+    $display("cycle %0d: %s of ROUTE[%0d] started during an APB reset took %0d wait states", cycle,
+             write ? "write" : "read", entry, waits);
+    if (waits == APB_TIMEOUT || error || waits < 3) begin
+      fail($sformatf("%s of ROUTE[%0d] after an abandoned access ended after %0d wait states with pslverr %0d",
+                     write ? "write" : "read", entry, waits, error));
+    end
+    if (write) begin
+      table_value[entry] = written;
+      expect_read(ADDRESS_ROUTE + 12'(4 * entry), written, 1'b0);
+    end else if (value !== table_value[entry]) begin
+      fail($sformatf("read of ROUTE[%0d] after an abandoned access returned %h, expected %h", entry, value,
+                     table_value[entry]));
+    end
   endtask
 
   // Send mixed random traffic
