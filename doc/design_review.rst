@@ -121,7 +121,7 @@ the plan. Rows R16 to R21 come from a review of the service-class change.
      - Closed by requirements on the fabric, as for R9. Class 1 is policed
        per egress link (rho, sigma), and the cell times that every link
        loses to stops while a cell waits are budgeted stage by stage, so
-       that the third stage's bound stays within 2048 ticks (R16 to R18).
+       that the third stage's bound stays below 2048 ticks (R16 to R18).
        The element adds no aging logic. Epoch bits from a local cell-time
        counter were weighed and not taken, because they widen every
        candidate port and the merge compare inside the selection loop.
@@ -166,7 +166,7 @@ the plan. Rows R16 to R21 come from a review of the service-class change.
      - serious
      - A is derived at each stage from the bound of the stage before plus
        a hop of 4 ticks, and sigma from class-1 ages. With the same budget
-       at every stage, the third stage stays within 2048 ticks up to 422
+       at every stage, the third stage stays below 2048 ticks up to 422
        lost cell times per wait in the frozen revision and 218 in the
        service-class revision.
      - Specification, *Ages through the fabric*. The chain across three

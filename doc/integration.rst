@@ -287,7 +287,9 @@ through two flip-flops of its domain's clock. Each pin is bounded to 941 ps
 from the pin to its synchronizer, with no hold requirement.
 
 At power-up you must hold ``rst_n`` low for at least 64 ``clk`` cycles with
-the clock running. The element stretches every core reset to at least 64
+the clock running. At power-up, hold ``apb_rst_n`` low with ``apb_clk``
+running for at least three ``apb_clk`` cycles before you release ``rst_n``.
+After that, ``apb_clk`` may stop while no APB access is in flight. The element stretches every core reset to at least 64
 cycles. While the core is in reset, every ``ingress_fill`` group shows 15,
 ``egress_valid`` is low, and the route table returns to 8'hFF (every link
 allowed). A cell that was leaving on an egress link is cut short, and the

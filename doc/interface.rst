@@ -145,11 +145,13 @@ The outcome for each kind of ingress beat:
    * - valid falls before beat 7 (a cut cell)
      - the cell is completed with zero beats, forwarded like any other cell
        and counted in ``FRAMING_CUT``
-   * - valid rises again within 8 cycles of a cut cell's header (an early
-       start)
+   * - valid rises again in one of the 7 cycles after a cut cell's header
+       (an early start); valid high 8 cycles after the header starts a new
+       cell
      - every beat is discarded until valid falls or 8 beats have passed,
        whichever comes first, and ``FRAMING_EARLY`` counts one; the cut cell
-       is still completed
+       is still completed; after the eighth discarded beat the framer is
+       idle, so a beat with valid high right after it is a header
    * - valid high in the first cycle after a core reset, with valid high in
        the reset's last cycle
      - every beat is discarded until a cycle with valid low; nothing is
@@ -204,7 +206,9 @@ Registers
 Registers are 32 bits wide at word addresses. Unused bits read 0 and
 ignore writes. Registers in the APB domain, and every access that fails,
 answer with no wait state. Core registers answer after a four-phase
-handshake into the core domain, with 3 ``apb_clk`` wait states. After an
+handshake into the core domain, with 3 ``apb_clk`` wait states at the
+specified clocks, or 4 when the access follows another core register
+access with no idle cycle; a slower ``clk`` gives more. After an
 APB reset that abandoned a core access, the next core access waits with
 ``apb_pready`` low until the core's acknowledge of the abandoned one has
 fallen.
@@ -236,7 +240,8 @@ fallen.
      - RO
      - core
      - 0
-     - [8:0] allocated slots
+     - [8:0] allocated slots, each counted from the cycle of its dispatch
+       register to the cycle of its read issue
    * - 0x010
      - ``CELLS_RECEIVED``
      - RO
@@ -286,7 +291,7 @@ Counters are 32 bits and wrap. The framing counters are summed over the
 links in a register stage, so they count one cycle after the event. An access to any other address, or a write
 to a read-only register, completes with ``apb_pslverr`` and read data 0.
 An access to a core register while the core is in reset completes with
-``apb_pslverr``.
+``apb_pslverr``. Every access that fails returns read data 0.
 
 Requests that meet
 ------------------

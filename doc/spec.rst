@@ -117,7 +117,8 @@ Phases
 ~~~~~~
 
 Each unit keeps its own free-running 3-bit counter, ``phase``, which counts
-core cycles from 0 after a core reset. The copies are cleared together and
+core cycles from 0 after a core reset: phase is 0 in the last cycle in
+which ``ingress_fill`` shows 15 after a core reset. The copies are cleared together and
 always hold the same value, so that no single register drives selects
 across the die. Selects are decoded from the next phase value into
 registers, one cycle early. Link i writes beat b into bank b in a cycle with phase
@@ -226,12 +227,16 @@ the least load, the lowest link index on a tie. It then:
 * drops the cell and counts ``DROPS_UNROUTABLE`` when the route entry
   allows no link;
 * drops the cell and counts ``DROPS_NO_SLOT`` when no slot is free;
+  a cell whose entry allows no link counts in ``DROPS_UNROUTABLE`` only,
+  even when no slot is free;
 * otherwise allocates a free slot (which slot is not specified), counts
   ``CELLS_RECEIVED``, and sends the header to the owning bank.
 
 A dropped cell writes nothing. ``queued[l]`` is incremented with the
 dispatch register and decremented one cycle after the read issue, so it
-never reads lower than the true count. Dispatch reads a second
+never reads lower than the true count. ``queued[l]`` reads one lower from
+the cycle after the read issue, so dispatch in that cycle sees the lower
+count. Dispatch reads a second
 register in the west region, fed from the ``egress_fill`` input register at
 the east edge, so that in phase i + 6 it sees the port value of phase
 i + 4. The least-load choice and the bypass test both use this value.
@@ -389,8 +394,8 @@ Flow control
 
 Every ``ingress_fill`` group shows the same level, computed from the
 number of allocated slots (occupancy). The level in cycle c counts the
-slots allocated by dispatch registers and freed by read issues up to cycle
-c - 2:
+slots allocated by dispatch registers up to cycle c - 1 and freed by read
+issues up to cycle c - 2:
 
 * 15 when occupancy is at least ``STOP_OCCUPANCY`` = 8S - 32 (224 at
   S = 32);
@@ -479,8 +484,8 @@ reaches the first stage at age h, and each later stage at the X of the
 stage before plus h. In the frozen revision, and for class 1, X is
 A + 256 + P. For class 0, X is A + (256 + sigma + P) / (1 - rho), with
 sigma taken from the class-1 A of the same stage. X grows from stage to
-stage, so order holds through the fabric when X at the third stage is at
-most 2048 ticks for every class.
+stage, so order holds through the fabric when X at the third stage is
+below 2048 ticks for every class.
 
 The worked figures take h as 4 ticks (32 cycles). That covers the 17
 cycles from the winner register here to the dispatch register of the next
@@ -500,10 +505,11 @@ at most 1/4 and B of at most 32. A third-stage link serves one output and
 has rho of at most 1/32 and B of at most 4.
 
 With the same P at every stage, the frozen chain reaches 3h + 768 + 3P,
-that is 780 + 3P, at the third stage, which stays within 2048 for P up to
+that is 780 + 3P, at the third stage, which stays below 2048 for P up to
 422. In the service-class revision class 0 sets the limit, at P up to 218,
 and class 1 then stays well inside its own bound. The tables give the ages
-at these budgets, rounded to whole ticks after the chain is worked out. A
+at these budgets, rounded to whole ticks after the chain is worked out,
+except the last class-0 figure, which the chain gives as 2047.72. A
 fabric with other policing, hops or budgets per stage works the same chain
 with its own figures.
 
@@ -557,7 +563,7 @@ with its own figures.
      - 1434
      - 34
      - 1523
-     - 2048
+     - 2047.7
 
 Every link of the fabric must therefore lose at most 422 cell times while
 any one cell waits for it in the frozen revision, and at most 218 in the
@@ -738,15 +744,14 @@ and write of one address share an edge.
 Flow-control reserve
 ~~~~~~~~~~~~~~~~~~~~
 
-The fill register shows 15 in cycle 0 from the allocations up to cycle -2.
-The
-upstream element registers it in cycle 1, and its dispatch sees it one
+The fill register shows 15 in cycle 0 from the allocations up to cycle -1.
+The upstream element registers it in cycle 1, and its dispatch sees it one
 cycle later through the west copy of the fill register. It can therefore
 still take a cell by bypass in cycle 1 (read issued by cycle 11) or by a
 winner in cycle 0 (read issued in cycle 3). That cell is on the link by
 cycle 16, and in this element's dispatch register by cycle 26. Dispatch
-allocates at most one slot per cycle, so up to 28 slots (dispatch
-registers -1 to 26) are taken after the occupancy that raised level 15.
+allocates at most one slot per cycle, so up to 27 slots (dispatch
+registers 0 to 26) are taken after the occupancy that raised level 15.
 The reserve of 32 slots covers that and up to four cycles of repeater
 stations on the two elements.
 
@@ -769,6 +774,9 @@ Clocks, resets and modes
      - 10 ns, asynchronous to ``clk``
      - 10 ns
 
+``clk`` runs at most at 1.0625 GHz and ``apb_clk`` at most at 100 MHz,
+with six ``apb_clk`` periods shorter than 64 ``clk`` periods.
+
 Each domain has an active-low reset, ``rst_n`` and ``apb_rst_n``. A reset
 pulse of any width is captured asynchronously, and both its assertion and
 its release pass through two flip-flops of the domain's clock before any
@@ -780,12 +788,16 @@ Core reset
 
 At power-up, ``rst_n`` must be held low for at least 64 ``clk`` cycles
 with the clock running, because the stretch starts from an unknown state.
+At power-up, hold ``apb_rst_n`` low with ``apb_clk`` running for at least
+three ``apb_clk`` cycles before you release ``rst_n``. After that,
+``apb_clk`` may stop while no APB access is in flight.
 The internal core reset asserts on the second ``clk`` edge after ``rst_n``
 falls and lasts 64 cycles, or until the third edge after ``rst_n`` rises if
 that is later. The stretch is a 64-stage shift register rather than a
 counter, so that it leaves a known state in four-state simulation. The
 ports follow one cycle behind the internal reset, from the third edge
-after the fall. While it is asserted:
+after the fall. A new fall of ``rst_n`` while the internal core reset is
+asserted does not restart its 64 cycles. While it is asserted:
 
 * every slot is freed, and cells being received, stored or sent are
   discarded, so a cell on an egress link can be cut short;
@@ -802,8 +814,10 @@ shows 15 counts. The first cycle in which ``ingress_fill`` shows a level
 below 15 is the first cycle in which a header can be taken.
 
 The APB side sees the core reset through a two-stage synchronizer. Core
-registers answer with ``apb_pslverr`` until ``STATUS`` bit 0 reads 1, up to
-about 3 ``apb_clk`` cycles after the core leaves reset. A request that the
+registers answer with ``apb_pslverr`` until ``STATUS`` bit 0 reads 1.
+``STATUS`` follows within four ``apb_clk`` cycles of the ports entering or
+leaving the core reset, which also bounds when core accesses start or stop
+failing. A request that the
 APB side raised just before it saw the reset also completes with
 ``apb_pslverr``, and the 64-cycle stretch (longer than six ``apb_clk``
 periods) makes sure that the request has fallen before the core leaves
@@ -814,7 +828,10 @@ APB reset
 
 An APB reset alone returns the APB slave to idle and abandons an access in
 flight. A write to a core register abandoned so may or may not take
-effect. The core side finishes its half of the handshake, and the APB side
+effect, and if it does, it does so before the next core access is served.
+The master may end its access when ``apb_rst_n`` falls or keep it on the
+bus. An access on the bus when the reset ends, kept or new, is served.
+The core side finishes its half of the handshake, and the APB side
 starts no new request until it has seen the core's acknowledge fall, so no
 stale acknowledge completes a later access. The route table, the
 counters and the cell flow are untouched. An access whose setup phase
