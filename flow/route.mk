@@ -79,6 +79,9 @@ $(eval $(call route_stage,sbs_bank,final,13_eco,flow/finish.tcl,$(bank_finish),$
 # The extraction reruns when the content of its inputs changes, as the
 # stages do: the parasitics file carries the time it was written, so a
 # rerun on a fresh checkout would change the ECO stage's checksum.
+# Make would delete the checksum as an intermediate file at the end of a run
+# that made it, and the next run would extract again.
+.PRECIOUS: $(PNR)/%/12_detail_route_spef.sum
 $(PNR)/%/12_detail_route_spef.sum: $(PNR)/%/12_detail_route.odb flow/eco_extract.tcl FORCE
 	@{ sha256sum $(filter-out FORCE,$^) $(RCX_RULES) | cut -d' ' -f1; echo 'extract threads=$(ROUTE_THREADS)'; } | scripts/update_sum.sh $@
 

@@ -39,7 +39,8 @@ targets-top:
 	  --results $(TARGETS) --record $(TARGETS_RECORD) 2>&1 | tee $(TARGETS)/sbs.log | grep "^targets:"
 
 # Show that each fault is reported. The channel fault runs on the routed top
-# once there is one, and on the placed top before that.
+# once there is one, and on the placed top before that; the arrival fault
+# (the latest port register moved 60 ps later) needs the routed top.
 TARGETS_FAULT_TOP_ODB ?= $(firstword $(wildcard $(PNR)/sbs/final.odb) $(PNR)/sbs/9_place.odb)
 
 targets-fail:
@@ -60,4 +61,6 @@ targets-fail:
 	  --start $(PNR)/sbs_bank/6_scan.odb --spef $(TARGETS)/faults/missing.spef && \
 	check channel "channels between partitions" $(targets_top_env) $(MEASURE) sbs $(TARGETS_FAULT_TOP_ODB) \
 	  --partition $(TARGETS_BANK_ODB) --inject channel && \
+	check arrival "port register arrival on clk" $(targets_top_env) $(MEASURE) sbs $(targets_top_inputs) \
+	  --inject arrival && \
 	echo "targets-fail: every fault was reported"

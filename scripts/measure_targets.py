@@ -24,6 +24,10 @@ VT_NAMES = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 ROOT = Path(__file__).resolve().parent.parent
 CLOCK_SCRIPT = ROOT / "flow" / "measure_targets.tcl"
 NO_BUDGET = "no budget in the specification"
+# Specification, Clock trees: the top's port registers within 30 ps of their
+# mean arrival on the core clock
+PORT_ARRIVAL_LIMIT = 30.0
+PORT_ARRIVAL_BUDGET = f"within {PORT_ARRIVAL_LIMIT:.0f} ps of the mean"
 
 # The floorplan rounds the core up to whole die steps (0.432 x 0.54 um in the
 # bank), which lowers the starting figure by up to 0.7 point.
@@ -38,7 +42,7 @@ parser.add_argument("--partition", help="final database of the partition, for th
 parser.add_argument("--results", default="build/targets")
 parser.add_argument("--record", help="rewrite this record from the results of every level")
 parser.add_argument("--threads", type=int, default=2)
-parser.add_argument("--inject", choices=["slvt", "channel"],
+parser.add_argument("--inject", choices=["slvt", "channel", "arrival"],
                     help="break the loaded design in one way, to see the measurement fail")
 arguments = parser.parse_args()
 
@@ -304,6 +308,10 @@ def clock_groups(table):
         pins[group][pin] = (clock, (early + late) / 2)
     if not pins["register"] or not pins["port"]:
         raise NotRead(f"no {'register' if not pins['register'] else 'port register'} in {table}")
+    if arguments.inject == "arrival":
+        pin, (clock, latency) = max(pins["port"].items(), key=lambda item: item[1][1])
+        pins["port"][pin] = (clock, latency + 2 * PORT_ARRIVAL_LIMIT)
+        print(f"targets: injected {pin} {2 * PORT_ARRIVAL_LIMIT:.0f} ps later in memory")
 
     # Sum up each group on each clock
     groups = []
@@ -365,9 +373,13 @@ def measure_clocks():
                   f" {group['min']:.1f} to {group['max']:.1f} ps, mean {group['mean']:.1f} ps,"
                   f" skew {group['skew']:.1f} ps, earliest {group['earliest']}, latest {group['latest']}")
             if group["group"] == "port registers":
-                report(f"port register skew on {group['clock']} at {corner}", NO_BUDGET,
-                       f"{group['skew']:.1f} ps ({group['min']:.1f} to {group['max']:.1f} ps,"
-                       f" {group['count']} registers)", None)
+                spread = max(group["max"] - group["mean"], group["mean"] - group["min"])
+                judged = level == "sbs" and group["clock"] == "clk"
+                report(f"port register arrival on {group['clock']} at {corner}",
+                       PORT_ARRIVAL_BUDGET if judged else NO_BUDGET,
+                       f"within {spread:.1f} ps of the mean {group['mean']:.1f} ps ({group['min']:.1f} to"
+                       f" {group['max']:.1f} ps, skew {group['skew']:.1f} ps, {group['count']} registers)",
+                       spread <= PORT_ARRIVAL_LIMIT if judged else None)
 
 
 def wrap(text):
@@ -457,8 +469,9 @@ def write_record(path):
         "Clock latency is the arrival of the rising edge at a clock pin with propagated clocks and the"
         " parasitics that the flow extracted, midway between the early and the late arrival to cancel the"
         " 5% derate. Port registers are the registers on timing paths from a data input or to a data"
-        " output, the scan ports left out. The specification gives no skew or insertion budget, and the"
-        " sign-off command judges skew at the port registers itself, so these figures carry no limit. The"
+        " output, the scan ports left out. The specification (Clock trees) holds the top's port registers"
+        " on ``clk`` within 30 ps of their mean arrival, and that figure is judged at each corner; it gives"
+        " no insertion budget and no limit for the other groups, which are reported only. The"
         " SRAM clock pins load the tree with the capacitance of the typical-only SRAM model at both"
         " corners, which makes the figures that include them estimates."]
     lines = ["Target measurements", "===================", ""]
