@@ -238,10 +238,12 @@ output.
 
 These figures belong to the frozen build's tree, which the builder made
 without a trunk. The current flow builds the top's clock on a trunk that
-keeps its wires out of the partitions, and on its latest routed top the
-port registers on ``clk`` stood within 37.8 ps of their mean at SS (run
-record *Clock tree and routing of sbs*, section Placement density and the
-uncapped router). No run record gives the insertion delays of that tree on
+keeps its wires out of the partitions. On the final top of commit 007908e
+its port registers on ``clk`` reach 455.0 to 513.7 ps at SS (mean
+475.7 ps, 1,085 registers) and 279.4 to 302.5 ps at FF (mean 290.2 ps),
+so the latest stands 38.0 ps after the mean at SS, which misses the
+specification's 30 ps (*Clock trees*), and 12.3 ps at FF (run record
+*Target measurements*). No run record gives the insertion delays of that tree on
 a final database yet, so they are open. The timing views that
 ``make abstract-routed-top`` writes give them for the build that you
 deliver, and ``clock_SS.txt``, ``clock_TT.txt`` and ``clock_FF.txt`` beside

@@ -297,5 +297,18 @@ four-state passed on the ECO assembly; its flat timing failed on the
 top's one setup miss, ``u_merge.winner_slot[5]`` at -1.5 ps in func at
 SS (hold +0.6 ps at FF, the bank ECO's own margin), which no row of
 ``signoff/pending`` lists. ``signoff-eco-bank`` started at 22:23 and
-``signoff-eco-top`` waits for it; neither had ended when this record was
-written, so the run's summary and its result are not recorded here.
+``signoff-eco-top`` waits for it. The rest of the run, read off its
+build folder before the machine was replaced (its summary file did not
+survive, so the step times are not given):
+
+- ``signoff-eco-bank``: PASS (SIGNOFF PASS on the bank's ECO, 9 minutes).
+- ``signoff-eco-top``: FAIL, ``SIGNOFF FAIL sbs_eco: 25 passed``, failed
+  routing (4 of 20 items), drc (3 of 5), lvs (6 of 7), slack (35 of 36)
+  and record: the 65 router markers and 22 shorts on the patch's nets
+  in the merge's cluster, the 1.5 ps setup miss, and no baseline row.
+- Result: FAIL, since ``signoff/pending`` listed none of the ECO's misses
+  at that commit; the rows now stand there with these figures.
+
+The frozen levels' part of this run was signed off on the RTL before
+commit 622897d; that commit changes the top, so its layout and sign-off
+are run again.

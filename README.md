@@ -12,12 +12,19 @@ eight oldest-first selection trees.
 
 ![Routed top level of commit 3f5ba8f (the flow's final database): eight partitions in two rows, link logic in the west and east regions](runs/sbs_route.png)
 
-The frozen design is **signed off** at both levels: one `make signoff`
-from a fresh clone of commit 007908e, on the build folder that held every
-stage, gave SIGNOFF PASS on `sbs_bank` (28 checks) and on `sbs` (29
-checks, setup +5.4 ps at SS, hold +5.9 ps at FF), and the targets, flat
-timing, scan shift and four-state steps passed (`runs/make_signoff.rst`).
-The service-class ECO is not signed off (see below). The bank partition, rebuilt from synthesis at commit 2ecc1f7,
+The design at the current commit is **not signed off**. The APB slave
+repair after the RTL freeze (commit 622897d, see RTL freeze) changes the
+top level, whose layout is run again from synthesis, and the service-class
+ECO follows on the new routed databases; neither has a sign-off run yet.
+The bank partition is unchanged by it, and its flow rebuilt at this commit
+gives the same final database, byte for byte, as before. The top's port
+registers miss the specification's 30 ps of their mean clock arrival
+(`signoff/pending`). Before the repair, one `make signoff` from a fresh
+clone of commit 007908e gave SIGNOFF PASS on `sbs_bank` (28 checks) and on
+`sbs` (29 checks, setup +5.4 ps at SS, hold +5.9 ps at FF), and the
+targets, flat timing, scan shift and four-state steps passed
+(`runs/make_signoff.rst`); the targets script did not judge the port
+register arrival then. The bank partition, rebuilt from synthesis at commit 2ecc1f7,
 passes its whole sign-off run (SIGNOFF PASS, setup +14.4 ps at SS, hold
 +10.2 ps at FF, `runs/sbs_bank_route.rst`); its service-class ECO passes
 its own (SIGNOFF PASS, 285 cells added, `runs/eco_bank.rst`). The top's
@@ -48,6 +55,7 @@ signs a design off.
 | outline | twice as wide as high | 440.64 x 220.32 um | `runs/sbs_place.rst` |
 | placed cells | about 203,000 | 205,729 routed (top 35,825, each bank 21,238) | `runs/targets.rst`, `make signoff` at commit 007908e |
 | SRAM macros | 16 | 16 | `runs/sbs_bank_place.rst` |
+| port registers of the top on `clk` | within 30 ps of their mean arrival | **missed**: 38.0 ps at SS (mean 475.7 ps), 12.3 ps at FF | `runs/targets.rst`, `make signoff` at commit 007908e; listed in `signoff/pending` |
 | first global route of the top | no overflow | no overflow, strips at most 40.4% used | `runs/sbs_place.rst` |
 | static IR drop | 1.0% partition, 2.0% top | bank 0.78%; top, sign-off (SIGNOFF PASS) on the flow's final database of commit 1326069: 1.945% (VDD), 1.907% (VSS), fed over its M9 pins (estimates: 2.5 mW per SRAM, typical-only SRAM model) | bank: `make signoff` at commit 937661f; top: `runs/sbs_route.rst` |
 | DRC and LVS | clean | bank clean in its sign-off run; top, flow's final database of commit 1326069 (SIGNOFF PASS): routing 0 violations, LVS clean, DRC clean on the deck's 207 of 1,035 windows | bank: commit 2ecc1f7; top: `runs/sbs_route.rst` |
@@ -55,7 +63,12 @@ signs a design off.
 ## RTL freeze
 
 The RTL is frozen at commit 9d9701c. An RTL change after it names the
-report, review or failing test that asked for it, and CI runs coverage of
+report, review or failing test that asked for it. Commit 622897d is one:
+the APB slave completes a core register access only while an access phase
+is on the bus, since an access begun during an APB reset otherwise took
+the abandoned access's answer after 0 wait states (failing test: the top
+bench's `apb_reset` run, a read and a write started during the reset).
+CI runs coverage of
 both levels (top 100% of lines and 99.4% of branches, bank 100%). The
 floorplan gives an outline of 440.64 x 220.32 um (97,082 um2).
 
@@ -150,6 +163,16 @@ database, its sign-off and the hand-off views of the ECO do not exist
 yet.
 
 ## Open items
+
+- The top's port registers on `clk` reach up to 38.0 ps after their mean
+  arrival at SS (`make signoff` at commit 007908e), against the
+  specification's 30 ps; the tree's balancing step only adds delay toward
+  an arrival fixed at FF. The targets script judges the figure and
+  `signoff/pending` lists the miss.
+- The top level is laid out again for the APB slave repair, and the
+  service-class ECO is to follow on its routed databases; their sign-off,
+  flat timing, scan shift and four-state runs, and the hand-off views, are
+  open until that layout has run.
 
 - The top's ECO stage ends its route after the router's
   iteration 1, because the router reads the routed top back with about
