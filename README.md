@@ -16,8 +16,9 @@ The design at the current commit is **not signed off**. The APB slave
 repair after the RTL freeze (commit 622897d, see RTL freeze) changes the
 top level, whose layout is run again from synthesis, and the service-class
 ECO follows on the new routed databases; neither has a sign-off run yet.
-The bank partition is unchanged by it, and its flow rebuilt at this commit
-gives the same final database, byte for byte, as before. The top's port
+The bank partition is unchanged by it; its flow, rebuilt from synthesis
+on a new machine at this commit, gives the recorded cell count (21,238),
+SLVT share (19.8%) and starting utilization (51.8%). The top's port
 registers miss the specification's 30 ps of their mean clock arrival
 (`signoff/pending`). Before the repair, one `make signoff` from a fresh
 clone of commit 007908e gave SIGNOFF PASS on `sbs_bank` (28 checks) and on
