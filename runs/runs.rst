@@ -642,6 +642,15 @@ is named in the last column.
      - 0
      - 6,268.3
      - ``make_signoff.rst``
+   * - sbs
+     - ``make gds-top`` at commit 622897d (APB slave repair), global route repaired; detailed route running at the record
+     - -18.7
+     - -21.7
+     - +10.0
+     - -
+     - 17,803 after iteration 0
+     - 6,325.8
+     - ``sbs_route.rst``
 
 The placement entry checks, seen failing on purpose, are recorded in
 ``place_entry_checks.rst``.
