@@ -72,10 +72,13 @@ module sbs_ingress
   end
 
   // Track the cell, completing a cut cell with zero beats
-  // The beat counters have no reset, because they are loaded before use.
+  // The beat counters are loaded before use, and are reset as well: a
+  // netlist may form a counter's load from its old value, which a
+  // four-state simulation then carries as unknown into the control outputs.
   always_ff @(posedge clk) begin
     if (reset) begin
       in_cell <= 1'b0;
+      beat    <= '0;
       cutting <= 1'b0;
     end else if (header_now) begin
       in_cell <= 1'b1;
@@ -92,6 +95,7 @@ module sbs_ingress
   always_ff @(posedge clk) begin
     if (reset) begin
       discarding <= 1'b0;
+      discarded  <= '0;
     end else if (early_now) begin
       discarding <= 1'b1;
       discarded  <= BEAT_BITS'(1);

@@ -69,6 +69,10 @@ the APB slave completes a core register access only while an access phase
 is on the bus, since an access begun during an APB reset otherwise took
 the abandoned access's answer after 0 wait states (failing test: the top
 bench's `apb_reset` run, a read and a write started during the reset).
+The ingress beat counters are reset since the commit after 8c8964b: a
+netlist of the top formed a counter's load from its old value, so that
+the four-state simulation (`make four-state-top`) read `ingress_fill`
+unknown after the first cell (failing test: that simulation, 806 errors).
 CI runs coverage of
 both levels (top 100% of lines and 99.4% of branches, bank 100%). The
 floorplan gives an outline of 440.64 x 220.32 um (97,082 um2).
