@@ -69,7 +69,7 @@ the APB slave completes a core register access only while an access phase
 is on the bus, since an access begun during an APB reset otherwise took
 the abandoned access's answer after 0 wait states (failing test: the top
 bench's `apb_reset` run, a read and a write started during the reset).
-The ingress beat counters are reset since the commit after 8c8964b: a
+Commit c09d7d5 is another: the ingress beat counters are reset, since a
 netlist of the top formed a counter's load from its old value, so that
 the four-state simulation (`make four-state-top`) read `ingress_fill`
 unknown after the first cell (failing test: that simulation, 806 errors).
