@@ -76,9 +76,9 @@ proc delay_hold_endpoints {} {
 # the kit's 320 ps (report eco_before_electrical), at the far end of 75 um of
 # wire from a BUFx16f, whose own output slew was within the limit. With the
 # enables free, repair_design on the routed parasitics left that net alone
-# as well (it buffered three other nets and no slew changed). So each net
-# with a load over the limit gets a LOAD_BUFFER at the centroid of those
-# loads, driving every load of the net within LOAD_RADIUS um of it; the
+# as well (it buffered three other nets and no slew changed). So each group
+# of a net's loads over the limit gets a LOAD_BUFFER at the group's
+# centroid, driving every load of the net within LOAD_RADIUS um of it; the
 # nets are routed again afterwards.
 set ::load_slews_repaired 0
 set ::load_buffers 0
@@ -106,39 +106,61 @@ proc repair_load_slews {} {
     dict lappend by_net $net [sta::sta_to_db_pin $pins]
   }
   dict for {net iterms} $by_net {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $iterms {
-      lassign [$iterm getAvgXY] - x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set x [expr {$sum_x / [llength $iterms]}]
-    set y [expr {$sum_y / [llength $iterms]}]
-    set loads {}
-    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction==input"] {
-      set iterm [sta::sta_to_db_pin $pin]
-      lassign [$iterm getAvgXY] - px py
-      if {abs($px - $x) + abs($py - $y) <= $::env(LOAD_RADIUS) * $dbu} {
-        lappend loads $iterm
+    # One buffer for each group of loads over the limit that lie within
+    # LOAD_RADIUS um of the group's first one, since the centre of loads far
+    # apart can lie beyond the radius of each
+    set radius [expr {$::env(LOAD_RADIUS) * $dbu}]
+    set moved [dict create]
+    foreach first $iterms {
+      if {[dict exists $moved $first] || [$first getIoType] ne "INPUT"} {
+        continue
       }
+      lassign [$first getAvgXY] - fx fy
+      set group {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $iterms {
+        lassign [$iterm getAvgXY] - x y
+        if {![dict exists $moved $iterm] && [$iterm getIoType] eq "INPUT"
+            && abs($x - $fx) + abs($y - $fy) <= $radius} {
+          lappend group $iterm
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      set loads {}
+      foreach pin [get_pins -of_objects [get_nets $net] -filter "direction==input"] {
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] - px py
+        if {![dict exists $moved $iterm] && abs($px - $x) + abs($py - $y) <= $radius} {
+          lappend loads $iterm
+        }
+      }
+      foreach iterm $group {
+        if {[lsearch -exact $loads $iterm] < 0} {
+          error "eco: [$iterm getName] of $net lies beyond LOAD_RADIUS of its group's centre"
+        }
+      }
+      # The buffer is made in the database (insert_buffer stopped on a
+      # segmentation fault in this build); detailed placement legalizes it.
+      set master [[ord::get_db] findMaster $::env(LOAD_BUFFER)]
+      set name "load_buffer_[incr ::load_buffers]"
+      set buffer [odb::dbInst_create $block $master $name]
+      set load_net [odb::dbNet_create $block "${name}_net"]
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect [$block findNet $net]
+      [$buffer findITerm Y] connect $load_net
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $load_net
+        dict set moved $iterm 1
+      }
+      puts [format "eco: %s: %d of %d loads over the slew limit in this group, %d loads on %s at (%.1f, %.1f) um" \
+        $net [llength $group] [llength $iterms] [llength $loads] $name [expr {$x / $dbu}] [expr {$y / $dbu}]]
     }
-    # The buffer is made in the database (insert_buffer stopped on a
-    # segmentation fault in this build); detailed placement legalizes it.
-    set master [[ord::get_db] findMaster $::env(LOAD_BUFFER)]
-    set name "load_buffer_[incr ::load_buffers]"
-    set buffer [odb::dbInst_create $block $master $name]
-    set load_net [odb::dbNet_create $block "${name}_net"]
-    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [$block findNet $net]
-    [$buffer findITerm Y] connect $load_net
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $load_net
-    }
-    puts [format "eco: %s: %d loads over the slew limit, %d loads on %s at (%.1f, %.1f) um" \
-      $net [llength $iterms] [llength $loads] $name [expr {$x / $dbu}] [expr {$y / $dbu}]]
   }
   set_case_analysis 0 $enables
   set ::load_slews_repaired 1
