@@ -20,8 +20,14 @@ shift and the four-state check pass on the same databases. One
 that held every stage, repeated both passes (the top: 29 checks, the same
 setup and hold) and the targets, flat timing, scan shift and four-state
 steps (run record *Whole sign-off from a clean checkout*, section Commit
-007908e). The top's service-class ECO is routed but not clean. `Open figures`_ lists
-the older figures that the rest of this document still gives.
+007908e). The two RTL changes after the freeze (commits 622897d and
+c09d7d5) change the top, whose new layout is not yet signed off: on the
+layout of commit 622897d its sign-off failed routing, LVS and electrical,
+flat timing missed hold at FF by 5.8 ps on the ingress data inputs, and
+the four-state check failed, which commit c09d7d5 mends (routing record of
+the top, section *Layout of commit 622897d*). The top's service-class ECO
+has no patch on the repaired netlist yet. `Open figures`_ lists the older
+figures that the rest of this document still gives.
 
 Unless a figure names another source, it comes from ``make signoff`` at
 commit 937661f, described in the run record *Whole sign-off from a clean
@@ -238,12 +244,14 @@ output.
 
 These figures belong to the frozen build's tree, which the builder made
 without a trunk. The current flow builds the top's clock on a trunk that
-keeps its wires out of the partitions. On the final top of commit 007908e
-its port registers on ``clk`` reach 455.0 to 513.7 ps at SS (mean
-475.7 ps, 1,085 registers) and 279.4 to 302.5 ps at FF (mean 290.2 ps),
-so the latest stands 38.0 ps after the mean at SS, which misses the
-specification's 30 ps (*Clock trees*), and 12.3 ps at FF (run record
-*Target measurements*). No run record gives the insertion delays of that tree on
+keeps its wires out of the partitions. On the final top of the layout of
+commit 622897d its port registers on ``clk`` reach 494.6 to 567.2 ps at SS
+(mean 534.3 ps, 1,085 registers) and 303.5 to 341.9 ps at FF (mean
+326.5 ps), so the earliest stands 39.8 ps before the mean at SS, which
+misses the specification's 30 ps (*Clock trees*), and the widest distance
+at FF is 23.0 ps (run record *Target measurements*); the partitions' clock
+pins are reached at 360.6 to 365.6 ps at SS. On the final top of commit
+007908e the figure was 38.0 ps at SS. No run record gives the insertion delays of that tree on
 a final database yet, so they are open. The timing views that
 ``make abstract-routed-top`` writes give them for the build that you
 deliver, and ``clock_SS.txt``, ``clock_TT.txt`` and ``clock_FF.txt`` beside

@@ -643,13 +643,13 @@ is named in the last column.
      - 6,268.3
      - ``make_signoff.rst``
    * - sbs
-     - ``make gds-top`` at commit 622897d (APB slave repair), global route repaired; detailed route running at the record
-     - -18.7
-     - -21.7
-     - +10.0
+     - ``make gds-top`` at commit 622897d (APB slave repair), final views; sign-off fails routing, LVS and electrical, flat timing misses hold at FF, four-state fails
+     - +8.2
+     - 0
+     - +3.5
      - -
-     - 17,803 after iteration 0
-     - 6,325.8
+     - 0 (detailed route)
+     - 6,335.4
      - ``sbs_route.rst``
 
 The placement entry checks, seen failing on purpose, are recorded in

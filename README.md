@@ -12,15 +12,23 @@ eight oldest-first selection trees.
 
 ![Routed top level of commit 3f5ba8f (the flow's final database): eight partitions in two rows, link logic in the west and east regions](runs/sbs_route.png)
 
-The design at the current commit is **not signed off**. The APB slave
-repair after the RTL freeze (commit 622897d, see RTL freeze) changes the
-top level, whose layout is run again from synthesis, and the service-class
-ECO follows on the new routed databases; neither has a sign-off run yet.
-The bank partition is unchanged by it; its flow, rebuilt from synthesis
-on a new machine at this commit, gives the recorded cell count (21,238),
-SLVT share (19.8%) and starting utilization (51.8%). The top's port
+The design at the current commit is **not signed off**. Two RTL changes
+after the freeze (commits 622897d and c09d7d5, see RTL freeze) change the
+top level, whose layout is run again from synthesis; the layout of the
+current commit has not been measured. The layout of commit 622897d (the
+APB slave repair alone) routed clean, but its sign-off fails routing and
+LVS (two shorts to a supply on nets that the ECO stage routed again) and
+electrical (a load buffer that took none of its loads, mended in commit
+254f674); flat timing misses hold by 5.8 ps at FF on the ingress data
+inputs; and its four-state simulation fails, which commit c09d7d5 mends
+(`runs/sbs_route.rst`, `signoff/pending`). The service-class ECO of the
+top cannot yet be made on the new netlist: its patch script stops on its
+own check. The bank partition is unchanged by both changes; its flow,
+rebuilt from synthesis on a new machine, gives the recorded cell count
+(21,238), SLVT share (19.8%) and starting utilization (51.8%), and its
+sign-off and that of its service-class ECO pass there. The top's port
 registers miss the specification's 30 ps of their mean clock arrival
-(`signoff/pending`). Before the repair, one `make signoff` from a fresh
+(`signoff/pending`). Before the repairs, one `make signoff` from a fresh
 clone of commit 007908e gave SIGNOFF PASS on `sbs_bank` (28 checks) and on
 `sbs` (29 checks, setup +5.4 ps at SS, hold +5.9 ps at FF), and the
 targets, flat timing, scan shift and four-state steps passed
@@ -56,7 +64,7 @@ signs a design off.
 | outline | twice as wide as high | 440.64 x 220.32 um | `runs/sbs_place.rst` |
 | placed cells | about 203,000 | 205,729 routed (top 35,825, each bank 21,238) | `runs/targets.rst`, `make signoff` at commit 007908e |
 | SRAM macros | 16 | 16 | `runs/sbs_bank_place.rst` |
-| port registers of the top on `clk` | within 30 ps of their mean arrival | **missed**: 38.0 ps at SS (mean 475.7 ps), 12.3 ps at FF | `runs/targets.rst`, `make signoff` at commit 007908e; listed in `signoff/pending` |
+| port registers of the top on `clk` | within 30 ps of their mean arrival | **missed**: 39.8 ps at SS (mean 534.3 ps), 23.0 ps at FF, on the layout of commit 622897d; 38.0 ps at SS on that of commit 007908e | `runs/targets.rst`, `make targets` at commit 8c8964b; listed in `signoff/pending` |
 | first global route of the top | no overflow | no overflow, strips at most 40.4% used | `runs/sbs_place.rst` |
 | static IR drop | 1.0% partition, 2.0% top | bank 0.78%; top, sign-off (SIGNOFF PASS) on the flow's final database of commit 1326069: 1.945% (VDD), 1.907% (VSS), fed over its M9 pins (estimates: 2.5 mW per SRAM, typical-only SRAM model) | bank: `make signoff` at commit 937661f; top: `runs/sbs_route.rst` |
 | DRC and LVS | clean | bank clean in its sign-off run; top, flow's final database of commit 1326069 (SIGNOFF PASS): routing 0 violations, LVS clean, DRC clean on the deck's 207 of 1,035 windows | bank: commit 2ecc1f7; top: `runs/sbs_route.rst` |
@@ -169,15 +177,23 @@ yet.
 
 ## Open items
 
-- The top's port registers on `clk` reach up to 38.0 ps after their mean
-  arrival at SS (`make signoff` at commit 007908e), against the
-  specification's 30 ps; the tree's balancing step only adds delay toward
-  an arrival fixed at FF. The targets script judges the figure and
-  `signoff/pending` lists the miss.
-- The top level is laid out again for the APB slave repair, and the
-  service-class ECO is to follow on its routed databases; their sign-off,
-  flat timing, scan shift and four-state runs, and the hand-off views, are
-  open until that layout has run.
+- The top's port registers on `clk` lie up to 39.8 ps from their mean
+  arrival at SS on the layout of commit 622897d (38.0 ps on that of commit
+  007908e), against the specification's 30 ps; the tree's balancing step
+  only adds delay toward an arrival fixed at FF. The targets script judges
+  the figure and `signoff/pending` lists the miss. On the same layout flat
+  timing misses hold at FF by 5.8 ps (func) and 6.8 ps (shift) from the
+  ingress data inputs, whose registers the tree clocks late against the
+  flat design's mean arrival.
+- The top level is laid out again for the two RTL changes after freeze;
+  that layout, its sign-off, flat timing, scan shift and four-state runs
+  and the hand-off views are open until it has run. On the layout of
+  commit 622897d the ECO stage's route left two shorts to a supply on nets
+  it routed again (`signoff/pending`).
+- The service-class ECO of the top has no patch on the repaired netlist:
+  `eco/cone_patch.py` stops on its own simulation check (the eight
+  `u_merge.winner_slot` inputs differ from the patched netlist), on the
+  routed database and on the synthesized netlist alike.
 
 - The top's ECO stage ends its route after the router's
   iteration 1, because the router reads the routed top back with about
