@@ -26,7 +26,7 @@ layout of commit 622897d its sign-off failed routing, LVS and electrical,
 flat timing missed hold at FF by 5.8 ps on the ingress data inputs, and
 the four-state check failed, which commit c09d7d5 mends (routing record of
 the top, section *Layout of commit 622897d*). The top's service-class ECO
-has no patch on the repaired netlist yet. `Open figures`_ lists the older
+has not been laid out on the repaired netlist yet. `Open figures`_ lists the older
 figures that the rest of this document still gives.
 
 Unless a figure names another source, it comes from ``make signoff`` at

@@ -21,9 +21,10 @@ LVS (two shorts to a supply on nets that the ECO stage routed again) and
 electrical (a load buffer that took none of its loads, mended in commit
 254f674); flat timing misses hold by 5.8 ps at FF on the ingress data
 inputs; and its four-state simulation fails, which commit c09d7d5 mends
-(`runs/sbs_route.rst`, `signoff/pending`). The service-class ECO of the
-top cannot yet be made on the new netlist: its patch script stops on its
-own check. The bank partition is unchanged by both changes; its flow,
+(`runs/sbs_route.rst`, `signoff/pending`). The service-class ECO's patch
+script stopped on its own check on the netlist of commit 622897d, and
+passes on the synthesized netlist of commit c09d7d5 (119 cells added), whose
+routed database is still to come. The bank partition is unchanged by both changes; its flow,
 rebuilt from synthesis on a new machine, gives the recorded cell count
 (21,238), SLVT share (19.8%) and starting utilization (51.8%), and its
 sign-off and that of its service-class ECO pass there. The top's port
@@ -190,10 +191,13 @@ yet.
   and the hand-off views are open until it has run. On the layout of
   commit 622897d the ECO stage's route left two shorts to a supply on nets
   it routed again (`signoff/pending`).
-- The service-class ECO of the top has no patch on the repaired netlist:
-  `eco/cone_patch.py` stops on its own simulation check (the eight
-  `u_merge.winner_slot` inputs differ from the patched netlist), on the
-  routed database and on the synthesized netlist alike.
+- `eco/cone_patch.py` cannot patch every arrangement of the merge's
+  compare that synthesis gives: on the netlist of commit 622897d it stopped
+  on its own simulation check (the eight `u_merge.winner_slot` inputs
+  differed from the patched netlist); the cause was not found. On the
+  synthesized netlist of commit c09d7d5 its preview passes (119 cells
+  added, every sink matching on 4,096 vectors); the top's service-class
+  ECO on that layout is still to be run.
 
 - The top's ECO stage ends its route after the router's
   iteration 1, because the router reads the routed top back with about
