@@ -188,7 +188,10 @@ yet.
   flat design's mean arrival.
 - The top level is laid out again for the two RTL changes after freeze;
   that layout, its sign-off, flat timing, scan shift and four-state runs
-  and the hand-off views are open until it has run. On the layout of
+  and the hand-off views are open until it has run. Its first run stopped
+  in the global route stage, where the incremental global route after the
+  repair ended on GRT-0228 (an edge's usage wrapped below zero at the
+  die's north-east corner; `runs/sbs_route.rst`). On the layout of
   commit 622897d the ECO stage's route left two shorts to a supply on nets
   it routed again (`signoff/pending`).
 - `eco/cone_patch.py` cannot patch every arrangement of the merge's
