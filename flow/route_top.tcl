@@ -17,25 +17,32 @@ estimate_parasitics -global_routing
 report_stage global_route_before_repair
 
 # Repair setup and electrical limits, and route the changes again
+# The setup repairs keep every buffer that is in place: with buffer removal,
+# the incremental route after the first repair stopped on GRT-0228 (an
+# edge's usage wrapped to 65535) in each of two runs of commit 254f674, and
+# without it, it ended.
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stage global_route_first_repair
 
-# Repair the electrical limits once more after the setup repair
-# The setup repair may take buffers out (it removed 13 on the views of commit
-# 3cd7bb4), and left the clear and header nets into the south partitions,
-# which met the 320 ps limit before it, at up to 1.27 ns at their pins.
-# Both repairs keep SLEW_MARGIN percent below the limit, because the nets
-# that they buffer are routed again afterwards: without the margin, a
-# header net that the repair took to 320 ps reached 420 ps on its new
-# route.
+# Repair the electrical limits and setup once more on the new routes
+# The setup repair left the clear and header nets into the south partitions,
+# which met the 320 ps limit before it, at up to 1.27 ns at their pins (on
+# the views of commit 3cd7bb4). Both electrical repairs keep SLEW_MARGIN
+# percent below the limit, because the nets that they buffer are routed
+# again afterwards: without the margin, a header net that the repair took
+# to 320 ps reached 420 ps on its new route. The first setup repair judges
+# its new nets by placement, and on the routes they took, setup at SS fell
+# from -31.6 to -50.7 ps (header_timestamp into u_bank_4), so the second
+# repairs setup on the routed estimate.
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
