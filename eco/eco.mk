@@ -230,14 +230,16 @@ $(eval $(call eco_level,sbs))
 # the merge's compare (eco_cell_67, spare_0_8, spare_1_8, eco_cell_75), and
 # that path from merge_timestamp[76] runs through 15 cells (runs/eco_top.rst).
 # This stage times the routed top on its own extraction and repairs it as
-# the frozen top's ECO stage does (flow/eco_hold_top.tcl): setup, then hold
-# at both corners, the changed cells legalized, and their nets routed again
+# the frozen top's ECO stage does (flow/eco_hold_top.tcl): the port
+# registers' leaves trimmed on the extraction, setup, then hold at both
+# corners, the changed cells legalized, and their nets routed again
 # with the nets of the route's markers that lie on the patch's nets
 # (eco/patch_markers.tcl). Its setup margin is 10 ps, twice the frozen
 # stage's, since the nets of the compare are routed once more afterwards.
 .PHONY: eco-repair-top
 eco-repair-top: $(ECO_PNR)/sbs/3_repair.odb
 eco_sbs_repair := SETUP_MARGIN=10 HOLD_MARGIN=5 LOAD_BUFFER=BUFx4_ASAP7_75t_R LOAD_RADIUS=20 \
+  PORT_PERCENTILE=90 PORT_TRIM_BUFFER=BUFx4_ASAP7_75t_L PORT_TRIM_STEP=26 INPUT_HOLD_MARGIN=20 INPUT_DELAY_SETUP=150 \
   HOLD_DELAY_CELL=HB2xp67_ASAP7_75t_R HOLD_DELAY_SETUP=200 END_ITERATION=1 ROUTE_ATTEMPTS=3 FILL_WINDOW=3 \
   FILL_CELLS="$(FILL_CELLS)" SHORT_RESTARTS=1
 

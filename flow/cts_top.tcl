@@ -17,6 +17,190 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 source [file join [file dirname [info script]] clock_balance.tcl]
 
+# Bring back the logic cells that placement left beyond their pins
+# The global placement of commit 254f674 left the inverters that drive the
+# dispatch's timestamp bit 7 and eligible flag to the eight partitions at
+# the east edge, 65 and 49 um beyond every pin that they read or drive,
+# while the register that feeds each stands in the west region: the
+# timestamp bit ran 380 um east and back through twelve buffers and missed
+# setup at SS by 51.8 ps at global route. A cell counts as stranded when it
+# lies more than STRANDED_DISTANCE um outside the box of its logical pins,
+# seen through the resizer's buffers (place*, wire*, rebuffer*, split*): the
+# cells that drive its inputs and the pins that its outputs reach. Its
+# inputs then read the nets of those drivers, the buffers on its outputs are
+# taken out, and it is put at the driver nearest to the centre of its loads,
+# for the legalization below and the repairs after the tree to buffer its
+# nets again; buffers left without a load go. Clock gates, registers, ties
+# and spare cells stay where they are.
+proc resizer_buffer {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach pattern {place* wire* rebuffer* split*} {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc logical_loads {net points_name buffers_name} {
+  upvar 1 $points_name points $buffers_name buffers
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[resizer_buffer $inst]} {
+      lappend buffers $inst
+      logical_loads [[$inst findITerm Y] getNet] points buffers
+    } else {
+      lassign [$iterm getAvgXY] - x y
+      lappend points [list $x $y]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] - x y
+    lappend points [list $x $y]
+  }
+}
+proc logical_driver {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] - x y
+        return [list $x $y $net]
+      }
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![resizer_buffer $inst]} {
+      lassign [$driver getAvgXY] - x y
+      return [list $x $y $net]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+# Find a cell's logical drivers (each with the pin that reads it and the
+# driver's net), its logical loads, the buffers on its outputs and how far
+# it lies outside the box of those pins
+proc cell_reach {inst} {
+  set drivers {}
+  set sources {}
+  set loads {}
+  set buffers {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set point [logical_driver $net]
+      if {$point ne ""} {
+        lappend drivers $point
+        lappend sources $iterm [lindex $point 2]
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      logical_loads $net loads buffers
+    }
+  }
+  if {![llength $drivers] || ![llength $loads]} {
+    return ""
+  }
+  set points [concat $drivers $loads]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  lassign [$inst getLocation] x y
+  set dx [expr {max([tcl::mathfunc::min {*}$xs] - $x, 0, $x - [tcl::mathfunc::max {*}$xs])}]
+  set dy [expr {max([tcl::mathfunc::min {*}$ys] - $y, 0, $y - [tcl::mathfunc::max {*}$ys])}]
+  return [list $drivers $sources $loads $buffers [expr {$dx + $dy}]]
+}
+set far [expr {$::env(STRANDED_DISTANCE) * $dbu}]
+# Find the cells first, since bringing one back destroys buffers
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [resizer_buffer $inst] || [$inst getPlacementStatus] ne "PLACED"
+      || [string match spare_* [$inst getName]] || [$inst findITerm CLK] ne "NULL"} {
+    continue
+  }
+  set kept 0
+  foreach pattern {TAP* FILL* DECAP* TIE* ICG* SDF* DFF*} {
+    if {[string match $pattern [$master getName]]} {
+      set kept 1
+    }
+  }
+  set reach [expr {$kept ? "" : [cell_reach $inst]}]
+  if {$reach ne "" && [lindex $reach 4] > $far} {
+    lappend candidates $inst
+  }
+}
+set stranded 0
+foreach inst $candidates {
+  lassign [cell_reach $inst] drivers sources loads buffers distance
+  set cx [expr {[tcl::mathop::+ {*}[lmap point $loads {lindex $point 0}]] / double([llength $loads])}]
+  set cy [expr {[tcl::mathop::+ {*}[lmap point $loads {lindex $point 1}]] / double([llength $loads])}]
+  set best ""
+  foreach point $drivers {
+    lassign $point px py
+    set gap [expr {abs($px - $cx) + abs($py - $cy)}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $point
+      set best_gap $gap
+    }
+  }
+  foreach {iterm source} $sources {
+    if {[$iterm getNet] ne $source} {
+      $iterm disconnect
+      $iterm connect $source
+    }
+  }
+  foreach buffer $buffers {
+    set source [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach bterm [$output getBTerms] {
+      error "cts: buffer [$buffer getName] of a stranded cell drives port [$bterm getName]"
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $source
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  lassign [$inst getLocation] x y
+  lassign $best bx by -
+  $inst setLocation [expr {round($bx)}] [expr {round($by)}]
+  puts [format "cts: %s (%s) stood %.1f um beyond its pins at (%.1f, %.1f) um; read from its drivers, %d buffers on its outputs taken out, moved to (%.1f, %.1f) um" \
+    [$inst getName] [[$inst getMaster] getName] [expr {$distance / $dbu}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+    [llength $buffers] [expr {$bx / $dbu}] [expr {$by / $dbu}]]
+  incr stranded
+}
+puts "cts: $stranded stranded cells brought back"
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![resizer_buffer $inst]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && ![llength [$output getBTerms]])} {
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  if {$removed} {
+    puts "cts: removed $removed resizer buffers left without a load"
+  }
+}
+detailed_placement
+
 # Detach the partition clock pins
 # The partitions are hung on the tree once it is built, at the point that
 # makes up for their own insertion delay.
@@ -151,6 +335,96 @@ set leaf_items [find_leaves $core_nets leaf]
 puts "cts: [llength $leaf_items] leaves"
 share_branch_delays $clock_net leaf_target
 balance $leaf_items common_arrival $::env(BALANCE_ROUNDS)
+
+# Balance the port registers' leaves at SS
+# The specification (Clock trees) holds the top's port registers on the core
+# clock within 30 ps of their mean arrival at each corner. The leaves above
+# are balanced at FF, and buffer and wire delays scale apart between the
+# corners, so leaves that meet at FF part at SS. Each leaf that clocks a port
+# register (one that captures from a data input or launches to a data output,
+# the scan ports left out, as the targets script finds them) is delayed once
+# more, on the mean slow arrival of its port registers, up to a common
+# arrival fixed before any delay is added: the PORT_PERCENTILE of the port
+# registers' slow arrival. Leaves later than it keep their arrival. Only the
+# registers on the core clock's leaves count: the APB clock's tree is not
+# balanced here.
+set port_pins [dict create]
+set port_inputs {}
+foreach port [all_inputs] {
+  if {![sta::is_clock_src [sta::get_port_pin $port]] && ![string match scan_* [get_name $port]]} {
+    lappend port_inputs $port
+  }
+}
+set port_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_name $port]]} {
+    lappend port_outputs $port
+  }
+}
+set port_ends [find_timing_paths -from $port_inputs -path_delay max -group_path_count 1000000 \
+  -endpoint_path_count 1 -unique_paths_to_endpoint]
+set port_end_pins [lmap end $port_ends {get_property $end endpoint}]
+set port_starts [find_timing_paths -to $port_outputs -path_delay max -group_path_count 1000000 \
+  -endpoint_path_count 100 -unique_paths_to_endpoint]
+set port_start_pins [lmap end $port_starts {get_property $end startpoint}]
+set leaf_members [dict create]
+foreach item $leaf_items {
+  foreach iterm [lindex $item 3 1] {
+    dict set leaf_members $iterm 1
+  }
+}
+foreach pin [concat $port_end_pins $port_start_pins] {
+  if {[$pin is_top_level_port]} {
+    continue
+  }
+  set clock_pin [get_pins -quiet [get_full_name [$pin instance]]/CLK]
+  if {$clock_pin ne "" && [dict exists $leaf_members [sta::sta_to_db_pin $clock_pin]]} {
+    dict set port_pins [sta::sta_to_db_pin $clock_pin] $clock_pin
+  }
+}
+proc port_arrival {members} {
+  global port_pins
+  set total 0.0
+  set count 0
+  foreach iterm $members {
+    if {[dict exists $port_pins $iterm]} {
+      set total [expr {$total + [get_property [dict get $port_pins $iterm] arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+proc port_target {} {
+  return $::port_common_arrival
+}
+set port_items {}
+foreach item $leaf_items {
+  lassign $item name input buffers measure
+  set members [lindex $measure 1]
+  foreach iterm $members {
+    if {[dict exists $port_pins $iterm]} {
+      lappend port_items [list port_$name $input {} [list port_arrival $members]]
+      break
+    }
+  }
+}
+estimate_parasitics $::env(BALANCE_PARASITICS)
+set arrivals [lsort -real [lmap pin [dict values $port_pins] {get_property $pin arrival_max_rise}]]
+if {![llength $arrivals] || ![llength $port_items]} {
+  error "cts: no port register found on the core clock's leaves"
+}
+set ::port_common_arrival [lindex $arrivals [expr {int([llength $arrivals] * $::env(PORT_PERCENTILE) / 100)}]]
+puts [format "cts: %d port registers on %d leaves, slow arrival %.1f to %.1f ps, common arrival %.1f ps" \
+  [llength $arrivals] [llength $port_items] [lindex $arrivals 0] [lindex $arrivals end] $::port_common_arrival]
+set leaf_step $::env(DELAY_STEP)
+set ::env(DELAY_STEP) $::env(PORT_DELAY_STEP)
+balance $port_items port_target $::env(BALANCE_ROUNDS)
+set ::env(DELAY_STEP) $leaf_step
+estimate_parasitics $::env(BALANCE_PARASITICS)
+set arrivals [lsort -real [lmap pin [dict values $port_pins] {get_property $pin arrival_max_rise}]]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "cts: port registers at SS after the balance: %.1f to %.1f ps, mean %.1f ps" \
+  [lindex $arrivals 0] [lindex $arrivals end] $mean]
 
 # Hang each partition on the nearest early net and balance it
 # Its target is the mean arrival at the registers that exchange data with the

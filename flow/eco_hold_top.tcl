@@ -8,6 +8,9 @@
 # tree stage.
 rename repair_timing repair_timing_default
 proc repair_timing {args} {
+  if {"-setup" in $args && !$::port_clocks_trimmed} {
+    trim_port_clocks
+  }
   if {"-setup" in $args && !$::load_slews_repaired} {
     repair_load_slews
   }
@@ -20,7 +23,125 @@ proc repair_timing {args} {
   }
   if {"-hold" in $args} {
     delay_hold_endpoints
+    delay_input_holds
   }
+}
+
+# Trim the port registers' leaves on the extracted route, ahead of the repairs
+# The specification (Clock trees) holds the top's port registers on the core
+# clock within 30 ps of their mean arrival at each corner. The clock tree
+# step balances their leaves at SS on placement estimates, and the routed
+# trunk departs from those by whole regions: on the layout of commit
+# 622897d, the extracted arrival at the west region's south tap came 31.7 ps
+# earlier than estimated and at the north strip's first tap 13.8 ps later,
+# which took the port registers from within 20.7 ps of their mean on the
+# estimate to within 39.8 ps on the final route. Here each leaf that clocks
+# a port register (found as the clock tree step finds them) is timed on the
+# extracted route, and a leaf whose port registers' mean slow arrival lies
+# more than half of PORT_TRIM_STEP below the PORT_PERCENTILE of the port
+# registers' slow arrival gets the whole number of PORT_TRIM_BUFFER cells,
+# of PORT_TRIM_STEP ps each at SS, nearest to the difference, ahead of the
+# cell that drives it. The source net's wire is dropped, and both nets are
+# routed with the stage's other changes.
+set ::port_clocks_trimmed 0
+set ::trimmed_nets [dict create]
+proc port_clock_spread {pins label} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set low [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  puts [format "eco: port registers %s: slow arrival %.1f to %.1f ps, mean %.1f ps, within %.1f ps of it" \
+    $label $low $high $mean [expr {max($high - $mean, $mean - $low)}]]
+}
+proc trim_port_clocks {} {
+  set block [ord::get_db_block]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![sta::is_clock_src [sta::get_port_pin $port]] && ![string match scan_* [get_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set ends [lmap path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {get_property $path endpoint}]
+  set starts [lmap path [find_timing_paths -to $outputs -path_delay max -group_path_count 1000000 \
+    -endpoint_path_count 100 -unique_paths_to_endpoint] {get_property $path startpoint}]
+  set clock_pins [dict create]
+  foreach pin [concat $ends $starts] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name [$pin instance]]/CLK]
+    if {$clock_pin eq ""} {
+      continue
+    }
+    set clocks [lmap clock [get_property $clock_pin clocks] {get_name $clock}]
+    if {$::env(CLOCK_PORT) in $clocks} {
+      dict set clock_pins [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  set pins [dict values $clock_pins]
+  if {![llength $pins]} {
+    error "eco: no port register on $::env(CLOCK_PORT)"
+  }
+  port_clock_spread $pins "before the trim ([llength $pins] registers)"
+  set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+  set target [lindex $arrivals [expr {int([llength $arrivals] * $::env(PORT_PERCENTILE) / 100)}]]
+  set by_leaf [dict create]
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend by_leaf [[$iterm getNet] getName] [get_property $pin arrival_max_rise]
+  }
+  set master [[ord::get_db] findMaster $::env(PORT_TRIM_BUFFER)]
+  if {$master eq "NULL"} {
+    error "eco: no master $::env(PORT_TRIM_BUFFER)"
+  }
+  set step $::env(PORT_TRIM_STEP)
+  set added 0
+  set leaves 0
+  dict for {name values} $by_leaf {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set count [expr {$mean < $target - $step / 2.0 ? int(round(($target - $mean) / $step)) : 0}]
+    if {!$count} {
+      continue
+    }
+    set driver [[$block findNet $name] getFirstOutput]
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {![string match BUF* $cell] && ![string match ICG* $cell]} {
+      error "eco: leaf $name of port registers is driven by $cell"
+    }
+    set input [$inst findITerm [expr {[string match ICG* $cell] ? "CLK" : "A"}]]
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set source [$input getNet]
+      set buffer [odb::dbInst_create $block $master "clktrim_${added}"]
+      set net [odb::dbNet_create $block "clktrim_${added}_net"]
+      $net setSigType CLOCK
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $source
+      $input disconnect
+      [$buffer findITerm Y] connect $net
+      $input connect $net
+      if {[$source getWire] ne "NULL"} {
+        odb::dbWire_destroy [$source getWire]
+      }
+      dict set ::trimmed_nets [$source getName] 1
+      dict set ::trimmed_nets [$net getName] 1
+      incr added
+    }
+    incr leaves
+    puts [format "eco: leaf %s at %.1f ps against %.1f ps gets %d %s" $name $mean $target $count $::env(PORT_TRIM_BUFFER)]
+  }
+  puts "eco: $added trim buffers on $leaves leaves, against a common slow arrival of [format %.1f $target] ps"
+  port_clock_spread $pins "after the trim, new nets unextracted"
+  set ::port_clocks_trimmed 1
 }
 
 # Put a delay cell ahead of each endpoint that the hold repair left
@@ -66,6 +187,71 @@ proc delay_hold_endpoints {} {
     $iterm connect $net
     puts "eco: $name gets $cell ($::env(HOLD_DELAY_CELL)), setup slack $setup ps before it"
   }
+}
+
+# Give the core clock's input paths the hold that flat timing asks for
+# Flat timing counts the inputs' budgets from the mean clock arrival over
+# every register of the assembled element, the partitions' included, and
+# the top alone from the mean over its own registers. On the layout of
+# commit 622897d the first lay 11.8 ps earlier at FF: the path from
+# ingress_data[155] to ingress 2's in_data[27] held by +6.0 ps at the top
+# and missed by 5.8 ps in flat timing. Each register that captures from a
+# data input on the core clock (the scan ports left out) and holds by less
+# than INPUT_HOLD_MARGIN ps at either corner gets a HOLD_DELAY_CELL ahead of
+# its data pin, beside it, if it has more than INPUT_DELAY_SETUP ps of setup
+# slack at SS.
+proc delay_input_holds {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(HOLD_DELAY_CELL)]
+  if {$master eq "NULL"} {
+    error "eco: no master $::env(HOLD_DELAY_CELL)"
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![sta::is_clock_src [sta::get_port_pin $port]] && ![string match scan_* [get_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set enables [get_ports {scan_en test_mode}]
+  set pins [dict create]
+  foreach scene {slow fast} {
+    # Take the pins off the path ends first: a later query can free them
+    set ends [lmap path [find_timing_paths -from $inputs -path_delay min -scenes $scene -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $::env(INPUT_HOLD_MARGIN)] {get_property $path endpoint}]
+    foreach pin $ends {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set clock_pin [get_pins -quiet [get_full_name [$pin instance]]/CLK]
+      set clocks [expr {$clock_pin eq "" ? {} : [lmap clock [get_property $clock_pin clocks] {get_name $clock}]}]
+      if {$::env(CLOCK_PORT) in $clocks} {
+        dict set pins [get_full_name $pin] $pin
+      }
+    }
+  }
+  set count 0
+  set kept 0
+  dict for {name pin} $pins {
+    set setup [get_property [find_timing_paths -path_delay max -scenes slow -to $pin] slack]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $setup <= $::env(INPUT_DELAY_SETUP)} {
+      puts "eco: input path to $name left under $::env(INPUT_HOLD_MARGIN) ps of hold (setup slack $setup ps)"
+      incr kept
+      continue
+    }
+    set inst [$iterm getInst]
+    set cell "input_delay_[incr count]"
+    set delay [odb::dbInst_create $block $master $cell]
+    set net [odb::dbNet_create $block "${cell}_net"]
+    lassign [$inst getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    [$delay findITerm A] connect [$iterm getNet]
+    [$delay findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "eco: $count input paths given a $::env(HOLD_DELAY_CELL) for flat hold, $kept left"
 }
 
 # Buffer the loads whose slew is over the limit, ahead of the setup repair
@@ -203,7 +389,7 @@ proc write_db {args} {
     set names [lmap {- name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
     set dropped 0
     foreach name $names {
-      if {[dict exists $::touched $name]} {
+      if {[dict exists $::touched $name] || [dict exists $::trimmed_nets $name]} {
         set dropped 1
       }
     }

@@ -155,11 +155,15 @@ TOP_FAST_VIEW := $(TOP_BANK_VIEWS)/sbs_bank_FF.lib
 # drives the clock trunk (clock_trunk.tcl), with a repeater at most
 # TRUNK_STEP um apart; the registers that match TRUNK_GROUP (the merge's,
 # whose rows straddle the border between the east region's halves) share a
-# tap of their own.
+# tap of their own. A logic cell more than STRANDED_DISTANCE um beyond its
+# pins is brought back ahead of the tree. The leaves of the port registers
+# are balanced once more at SS, up to the PORT_PERCENTILE of their slow
+# arrival, with PORT_DELAY_STEP as the first guess at one delay buffer there.
 top_cts := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 CLOCK_WIRE_LAYER=M5 \
   TRUNK_BUFFER=BUFx12_ASAP7_75t_L TRUNK_STEP=100 TRUNK_GROUP=u_merge.* \
   CLOCK_ROOT_BUFFER=BUFx12_ASAP7_75t_L CLOCK_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
   DELAY_BUFFER=BUFx4_ASAP7_75t_L DELAY_STEP=15 TARGET_PERCENTILE=95 BALANCE_ROUNDS=4 LEAF_ARRIVAL=arrival_min_rise \
+  PORT_PERCENTILE=90 PORT_DELAY_STEP=25 STRANDED_DISTANCE=40 \
   BALANCE_PARASITICS=-placement \
   CORE_CHAIN_INPUT=scan_in[2] CORE_CHAIN_OUTPUT=scan_out[2] SCAN_BAND=5.4 \
   PARTITION_CLOCK_BUFFER=BUFx8_ASAP7_75t_L PARTITION_INSERTION=175 BUFFER_DELAY=20 \
@@ -187,14 +191,20 @@ top_route := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 LAYER_ADJUSTMENT=0.25 SETUP_
 # reroutes wires around the markers. The top's ECO stage therefore ends
 # its route after iteration 1 (END_ITERATION=1), and sign-off's routing
 # check, DRC and LVS judge the result.
+# PORT_PERCENTILE, PORT_TRIM_BUFFER and PORT_TRIM_STEP set the trim of the
+# port registers' leaves on the extracted route (a BUFx4 ahead of a leaf
+# driver took 25.7 to 26.0 ps at SS in the clock tree step's port balance).
 # LOAD_BUFFER and LOAD_RADIUS are the ECO's buffer for loads over the slew
 # limit and the reach of each such buffer; HOLD_DELAY_CELL goes ahead of an
 # endpoint that the hold repair leaves under its margin, if the endpoint has
 # more than HOLD_DELAY_SETUP ps of setup slack (HB2xp67 took 128 ps of it
 # on fill[3] in a probe on the extracted route, placement estimates for the
-# new nets) (eco_hold_top.tcl).
+# new nets), and ahead of a register that captures from a data input with
+# less than INPUT_HOLD_MARGIN ps of hold, if it has more than
+# INPUT_DELAY_SETUP ps of setup slack (eco_hold_top.tcl).
 top_detail_route := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 END_ITERATION=7 FILL_CELLS="$(FILL_CELLS)"
 top_eco := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SETUP_MARGIN=5 HOLD_MARGIN=5 LOAD_BUFFER=BUFx4_ASAP7_75t_R LOAD_RADIUS=20 \
+  PORT_PERCENTILE=90 PORT_TRIM_BUFFER=BUFx4_ASAP7_75t_L PORT_TRIM_STEP=26 INPUT_HOLD_MARGIN=20 INPUT_DELAY_SETUP=150 \
   HOLD_DELAY_CELL=HB2xp67_ASAP7_75t_R HOLD_DELAY_SETUP=200 HOLD_BUFFER_PERCENT=50 HOLD_CELLS="HB*_ASAP7_75t_R" END_ITERATION=1 ROUTE_ATTEMPTS=3 FILL_WINDOW=3 FILL_CELLS="$(FILL_CELLS)" \
   SPEF=$(PNR)/sbs/12_detail_route.spef ROUTE_DRC=$(PNR)/sbs/reports/route_drc.rpt \
   RESTART_NETS=$(PNR)/sbs/reports/eco_restart_nets.txt SHORT_RESTARTS=1 \
