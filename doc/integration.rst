@@ -21,12 +21,12 @@ that held every stage, repeated both passes (the top: 29 checks, the same
 setup and hold) and the targets, flat timing, scan shift and four-state
 steps (run record *Whole sign-off from a clean checkout*, section Commit
 007908e). The two RTL changes after the freeze (commits 622897d and
-c09d7d5) change the top, whose new layout is not yet signed off: on the
-layout of commit 622897d its sign-off failed routing, LVS and electrical,
-flat timing missed hold at FF by 5.8 ps on the ingress data inputs, and
-the four-state check failed, which commit c09d7d5 mends (routing record of
-the top, section *Layout of commit 622897d*). The top's service-class ECO
-has not been laid out on the repaired netlist yet. `Open figures`_ lists the older
+c09d7d5) change the top, laid out again at commit 37ac27e and not yet
+signed off: its sign-off passes slack (setup +1.9 ps at SS, hold +3.3 ps
+at FF), LVS and electrical and leaves one routing spot open, and flat
+timing misses setup by 5.8 ps at SS on the output ``ingress_fill[27]``
+(routing record of the top, section *Layout of commit 37ac27e*). The
+top's service-class ECO has not been laid out on that layout yet. `Open figures`_ lists the older
 figures that the rest of this document still gives.
 
 Unless a figure names another source, it comes from ``make signoff`` at
@@ -244,14 +244,13 @@ output.
 
 These figures belong to the frozen build's tree, which the builder made
 without a trunk. The current flow builds the top's clock on a trunk that
-keeps its wires out of the partitions. On the final top of the layout of
-commit 622897d its port registers on ``clk`` reach 494.6 to 567.2 ps at SS
-(mean 534.3 ps, 1,085 registers) and 303.5 to 341.9 ps at FF (mean
-326.5 ps), so the earliest stands 39.8 ps before the mean at SS, which
-misses the specification's 30 ps (*Clock trees*), and the widest distance
-at FF is 23.0 ps (run record *Target measurements*); the partitions' clock
-pins are reached at 360.6 to 365.6 ps at SS. On the final top of commit
-007908e the figure was 38.0 ps at SS. No run record gives the insertion delays of that tree on
+keeps its wires out of the partitions, balances the port registers'
+leaves at SS, and trims them on the extracted route in its ECO stage. On
+the final top of commit 37ac27e its port registers on ``clk`` reach 489.1
+to 518.2 ps at SS (mean 502.7 ps, 1,085 registers) and 296.5 to 319.0 ps
+at FF (mean 308.6 ps), within 15.6 and 12.2 ps of their mean against the
+specification's 30 ps (*Clock trees*; run record *Target measurements*);
+the partitions' clock pins are reached at 295.0 to 314.6 ps at SS. No run record gives the insertion delays of that tree on
 a final database yet, so they are open. The timing views that
 ``make abstract-routed-top`` writes give them for the build that you
 deliver, and ``clock_SS.txt``, ``clock_TT.txt`` and ``clock_FF.txt`` beside

@@ -651,6 +651,15 @@ is named in the last column.
      - 0 (detailed route)
      - 6,335.4
      - ``sbs_route.rst``
+   * - sbs
+     - ``make gds-top`` at commit 37ac27e (both RTL repairs; stranded cells brought back, port registers balanced at SS and trimmed on the extraction), final views; sign-off: routing OPEN at one spot on M3, LVS and electrical pass, DRC not ended at the record; port registers 15.6 ps from their mean at SS; flat setup -5.8 ps at SS on ``ingress_fill[27]``
+     - +2.0
+     - 0
+     - +3.3
+     - -
+     - 0 (detailed route)
+     - 6,281.0
+     - ``sbs_route.rst``
 
 The placement entry checks, seen failing on purpose, are recorded in
 ``place_entry_checks.rst``.

@@ -14,22 +14,22 @@ eight oldest-first selection trees.
 
 The design at the current commit is **not signed off**. Two RTL changes
 after the freeze (commits 622897d and c09d7d5, see RTL freeze) change the
-top level, whose layout is run again from synthesis; the layout of the
-current commit has not been measured. The layout of commit 622897d (the
-APB slave repair alone) routed clean, but its sign-off fails routing and
-LVS (two shorts to a supply on nets that the ECO stage routed again) and
-electrical (a load buffer that took none of its loads, mended in commit
-254f674); flat timing misses hold by 5.8 ps at FF on the ingress data
-inputs; and its four-state simulation fails, which commit c09d7d5 mends
-(`runs/sbs_route.rst`, `signoff/pending`). The service-class ECO's patch
-script stopped on its own check on the netlist of commit 622897d, and
-passes on the synthesized netlist of commit c09d7d5 (119 cells added), whose
-routed database is still to come. The bank partition is unchanged by both changes; its flow,
+top level, which was laid out again at commit 37ac27e
+(`runs/sbs_route.rst`, section *Layout of commit 37ac27e*). On that
+layout `make signoff-top` passes every check but routing (one spot on M3
+where a net that the ECO stage routed again stands too close to VSS;
+LVS passes) and DRC, which had not ended when this was written: setup
++1.9 ps at SS, hold +3.3 ps at FF. The port registers on `clk` lie within
+15.6 ps of their mean at SS and 12.2 ps at FF (`make targets`), scan
+shift and the four-state check pass, and flat timing meets hold in both
+modes but misses setup by 5.8 ps at SS on one output, `ingress_fill[27]`
+(`signoff/pending`). The top's service-class ECO has not been laid out on
+this layout; its patch script passes its preview on the synthesized
+netlist of commit c09d7d5 (119 cells added). The bank partition is
+unchanged by both changes; its flow,
 rebuilt from synthesis on a new machine, gives the recorded cell count
 (21,238), SLVT share (19.8%) and starting utilization (51.8%), and its
-sign-off and that of its service-class ECO pass there. The top's port
-registers miss the specification's 30 ps of their mean clock arrival
-(`signoff/pending`). Before the repairs, one `make signoff` from a fresh
+sign-off and that of its service-class ECO pass there. Before the repairs, one `make signoff` from a fresh
 clone of commit 007908e gave SIGNOFF PASS on `sbs_bank` (28 checks) and on
 `sbs` (29 checks, setup +5.4 ps at SS, hold +5.9 ps at FF), and the
 targets, flat timing, scan shift and four-state steps passed
@@ -38,14 +38,12 @@ register arrival then. The bank partition, rebuilt from synthesis at commit 2ecc
 passes its whole sign-off run (SIGNOFF PASS, setup +14.4 ps at SS, hold
 +10.2 ps at FF, `runs/sbs_bank_route.rst`); its service-class ECO passes
 its own (SIGNOFF PASS, 285 cells added, `runs/eco_bank.rst`). The top's
-final database of commit 1326069, written by the flow, passes its whole
+final database of commit 1326069 (before both RTL changes), written by the flow, passed its whole
 sign-off run (`make signoff-top`: SIGNOFF PASS sbs, 30 checks; setup
 +5.4 ps at SS, hold +5.9 ps at FF, routing 0 violations, LVS and DRC
 clean, IR drop 1.945%, `runs/sbs_route.rst`), and its baseline row stands
-in `runs/signoff.csv`. Flat timing of the element, scan shift through all
-chains and the four-state reset check pass on the same databases
-(`runs/flat_timing.rst`, `runs/sbs_route.rst`). The top's service-class
-ECO, repaired on its extracted route, misses setup by 1.5 ps at SS on one
+in `runs/signoff.csv`. The top's service-class
+ECO of that database, repaired on its extracted route, misses setup by 1.5 ps at SS on one
 merge register, and its route leaves 65 markers (22 shorts) on the
 patch's nets around the merge (`runs/eco_top.rst`). Only a SIGNOFF PASS at both levels
 signs a design off.
@@ -54,8 +52,8 @@ signs a design off.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 941 ps | bank sign-off: +14.4 ps; bank service-class ECO sign-off: +12.1 ps; top sign-off (SIGNOFF PASS) on the flow's final database: +5.4 ps; flat: +5.1 ps | bank: commit 2ecc1f7, `runs/sbs_bank_route.rst` and `runs/eco_bank.rst`; top and flat: final database of commit 1326069, `runs/sbs_route.rst` and `runs/flat_timing.rst`; earlier runs in `runs/runs.rst` |
-| hold at SS and FF | met | bank sign-off: +10.2 ps at FF; bank service-class ECO sign-off: +0.6 ps at FF; top sign-off (SIGNOFF PASS) on the flow's final database: +5.9 ps, met at SS, TT and FF in both modes; flat: +5.0 ps at FF (shift), +5.6 ps at FF (func) | as above |
+| core clock at SS (0.63 V, 100 C) | 941 ps | bank sign-off: +14.4 ps; bank service-class ECO sign-off: +12.1 ps; top sign-off (SIGNOFF PASS) on the flow's final database of commit 1326069: +5.4 ps; flat: +5.1 ps; layout of commit 37ac27e: top sign-off +1.9 ps, flat **-5.8 ps** (`ingress_fill[27]`) | bank: commit 2ecc1f7, `runs/sbs_bank_route.rst` and `runs/eco_bank.rst`; top and flat: final database of commit 1326069, `runs/sbs_route.rst` and `runs/flat_timing.rst`; earlier runs in `runs/runs.rst` |
+| hold at SS and FF | met | bank sign-off: +10.2 ps at FF; bank service-class ECO sign-off: +0.6 ps at FF; top sign-off (SIGNOFF PASS) on the flow's final database of commit 1326069: +5.9 ps, met at SS, TT and FF in both modes; flat: +5.0 ps at FF (shift), +5.6 ps at FF (func); layout of commit 37ac27e: top sign-off +3.3 ps at FF, flat +5.2 ps at FF in both modes | as above; commit 37ac27e: `runs/sbs_route.rst` |
 | throughput | 1000 cells per 1000 cycles | 1000 | bench run `workload`, commit 08174e8 |
 | idle-link latency | at most 28 cycles | 24 (10 at best) | bench run `latency`, commit 08174e8 |
 | drops behind an obeying upstream | none | none, peak occupancy 244 of 256 | bench run `hotspot`, commit 08174e8 |
@@ -65,7 +63,7 @@ signs a design off.
 | outline | twice as wide as high | 440.64 x 220.32 um | `runs/sbs_place.rst` |
 | placed cells | about 203,000 | 205,729 routed (top 35,825, each bank 21,238) | `runs/targets.rst`, `make signoff` at commit 007908e |
 | SRAM macros | 16 | 16 | `runs/sbs_bank_place.rst` |
-| port registers of the top on `clk` | within 30 ps of their mean arrival | **missed**: 39.8 ps at SS (mean 534.3 ps), 23.0 ps at FF, on the layout of commit 622897d; 38.0 ps at SS on that of commit 007908e | `runs/targets.rst`, `make targets` at commit 8c8964b; listed in `signoff/pending` |
+| port registers of the top on `clk` | within 30 ps of their mean arrival | 15.6 ps at SS (489.1 to 518.2 ps, mean 502.7 ps), 12.2 ps at FF, on the layout of commit 37ac27e | `runs/targets.rst`, `make targets-top` at commit 37ac27e |
 | first global route of the top | no overflow | no overflow, strips at most 40.4% used | `runs/sbs_place.rst` |
 | static IR drop | 1.0% partition, 2.0% top | bank 0.78%; top, sign-off (SIGNOFF PASS) on the flow's final database of commit 1326069: 1.945% (VDD), 1.907% (VSS), fed over its M9 pins (estimates: 2.5 mW per SRAM, typical-only SRAM model) | bank: `make signoff` at commit 937661f; top: `runs/sbs_route.rst` |
 | DRC and LVS | clean | bank clean in its sign-off run; top, flow's final database of commit 1326069 (SIGNOFF PASS): routing 0 violations, LVS clean, DRC clean on the deck's 207 of 1,035 windows | bank: commit 2ecc1f7; top: `runs/sbs_route.rst` |
@@ -178,29 +176,32 @@ yet.
 
 ## Open items
 
-- The top's port registers on `clk` lie up to 39.8 ps from their mean
-  arrival at SS on the layout of commit 622897d (38.0 ps on that of commit
-  007908e), against the specification's 30 ps; the tree's balancing step
-  only adds delay toward an arrival fixed at FF. The targets script judges
-  the figure and `signoff/pending` lists the miss. On the same layout flat
-  timing misses hold at FF by 5.8 ps (func) and 6.8 ps (shift) from the
-  ingress data inputs, whose registers the tree clocks late against the
-  flat design's mean arrival.
-- The top level is laid out again for the two RTL changes after freeze;
-  that layout, its sign-off, flat timing, scan shift and four-state runs
-  and the hand-off views are open until it has run. Its first run stopped
-  in the global route stage, where the incremental global route after the
-  repair ended on GRT-0228 (an edge's usage wrapped below zero at the
-  die's north-east corner; `runs/sbs_route.rst`). On the layout of
-  commit 622897d the ECO stage's route left two shorts to a supply on nets
-  it routed again (`signoff/pending`).
+- Flat timing of the layout of commit 37ac27e misses setup by 5.8 ps at
+  SS (func) on the output `ingress_fill[27]` from `u_free_map.fill_level[3]`,
+  which the top alone meets by 6.3 ps: flat timing counts the output
+  budgets from the mean clock arrival over every register, the
+  partitions' included, which lies before the top's own. The input hold
+  paths, which missed by 5.8 ps at FF on the layout of commit 622897d,
+  get a delay cell in the top's ECO stage for the same reason and now meet
+  flat hold (+5.2 ps at FF).
+- On the layout of commit 37ac27e the ECO stage's second route attempt
+  left one spot on M3 where `net17710` stands too close to `VSS`
+  (sign-off's routing check; LVS passes); on the layout of commit 622897d
+  it left two shorts to a supply. The stage's route ends after the
+  router's iteration 1 (below), which does not clear such markers. The
+  sign-off's DRC of this layout had not ended when this was written.
+- The port registers' clock is held by two steps: the tree step balances
+  their leaves at SS on placement estimates, and the ECO stage trims them
+  on the extracted route (114 buffers on this layout), since the routed
+  trunk departs from the estimate by whole regions.
 - `eco/cone_patch.py` cannot patch every arrangement of the merge's
   compare that synthesis gives: on the netlist of commit 622897d it stopped
   on its own simulation check (the eight `u_merge.winner_slot` inputs
   differed from the patched netlist); the cause was not found. On the
   synthesized netlist of commit c09d7d5 its preview passes (119 cells
   added, every sink matching on 4,096 vectors); the top's service-class
-  ECO on that layout is still to be run.
+  ECO on the layout of commit 37ac27e is still to be run, with its
+  sign-off, flat timing, scan shift and four-state runs.
 
 - The top's ECO stage ends its route after the router's
   iteration 1, because the router reads the routed top back with about
