@@ -209,13 +209,18 @@ top_eco := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SETUP_MARGIN=5 HOLD_MARGIN=5 L
   SPEF=$(PNR)/sbs/12_detail_route.spef ROUTE_DRC=$(PNR)/sbs/reports/route_drc.rpt \
   RESTART_NETS=$(PNR)/sbs/reports/eco_restart_nets.txt SHORT_RESTARTS=1 \
   SHORT_RESTART_LOG=$(PNR)/sbs/reports/eco_short_restarts.txt
+# OUTPUT_SETUP_MARGIN is the setup slack at SS under which a path to a data
+# output takes SLVT cells: flat timing counts output budgets from a mean
+# about 12 ps before the top's own (output_swap_top.tcl).
+top_output_swap := OUTPUT_SETUP_MARGIN=20 HOLD_MARGIN=5 SPEF=$(PNR)/sbs/13_eco.spef
 top_finish := RCX_RULES=$(RCX_RULES) DEF=$(PNR)/sbs/final.def NETLIST=$(PNR)/sbs/final.v
 
-.PHONY: cts-top route-top eco-top final-top gds-top
+.PHONY: cts-top route-top eco-top output-swap-top final-top gds-top
 
 cts-top: $(PNR)/sbs/10_cts.odb
 route-top: $(PNR)/sbs/12_detail_route.odb
 eco-top: $(PNR)/sbs/13_eco.odb
+output-swap-top: $(PNR)/sbs/14_output_swap.odb
 final-top: $(PNR)/sbs/final.odb
 gds-top: $(PNR)/sbs/sbs.gds
 
@@ -233,7 +238,20 @@ $(eval $(call route_stage,sbs,13_eco,12_detail_route,flow/eco_hold_top.tcl,$(top
 # The top's final views are written even when the ECO's route leaves a
 # violation, which sign-off's routing check then reports, so that a whole
 # sign-off run still judges everything else. The bank stops instead.
-$(eval $(call route_stage,sbs,final,13_eco,flow/finish.tcl,$(top_finish),$(TOP_FAST_VIEW) $(PNR)/sbs/reports/eco_drc.rpt))
+# The output swap reads the ECO stage's route, extracted in a session of
+# its own, and changes only cells' threshold flavours (output_swap_top.tcl)
+.PRECIOUS: $(PNR)/sbs/13_eco_spef.sum
+$(PNR)/sbs/13_eco_spef.sum: $(PNR)/sbs/13_eco.odb flow/eco_extract.tcl FORCE
+	@{ sha256sum $(filter-out FORCE,$^) $(RCX_RULES) | cut -d' ' -f1; echo 'extract threads=$(ROUTE_THREADS)'; } | scripts/update_sum.sh $@
+
+$(PNR)/sbs/13_eco.spef: $(PNR)/sbs/13_eco_spef.sum
+	@echo "pnr: sbs extraction for the output swap"
+	@set -o pipefail; env INPUT_ODB=$(PNR)/sbs/13_eco.odb SPEF=$@.tmp RCX_RULES=$(RCX_RULES) \
+	  $(ROUTE_OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(PNR)/sbs/logs/output_swap_extract.log
+	@mv $@.tmp $@
+
+$(eval $(call route_stage,sbs,14_output_swap,13_eco,flow/output_swap_top.tcl,$(top_output_swap),$(TOP_FAST_VIEW) $(PNR)/sbs/13_eco.spef))
+$(eval $(call route_stage,sbs,final,14_output_swap,flow/finish.tcl,$(top_finish),$(TOP_FAST_VIEW) $(PNR)/sbs/reports/eco_drc.rpt))
 $(PNR)/sbs/reports/eco_drc.rpt: $(PNR)/sbs/13_eco.odb
 	@test -f $@
 	@echo "pnr: sbs ECO route violations $$(grep -c 'violation type' $@)"
