@@ -22,11 +22,12 @@ setup and hold) and the targets, flat timing, scan shift and four-state
 steps (run record *Whole sign-off from a clean checkout*, section Commit
 007908e). The two RTL changes after the freeze (commits 622897d and
 c09d7d5) change the top, laid out again at commit 37ac27e and not yet
-signed off: its sign-off passes slack (setup +1.9 ps at SS, hold +3.3 ps
-at FF), LVS and electrical and leaves one routing spot open, and flat
-timing misses setup by 5.8 ps at SS on the output ``ingress_fill[27]``
-(routing record of the top, section *Layout of commit 37ac27e*). The
-top's service-class ECO has not been laid out on that layout yet. `Open figures`_ lists the older
+signed off: on the final database of commit 06ce861 its sign-off passes
+slack (setup +1.9 ps at SS, hold +3.3 ps at FF), LVS, DRC and electrical
+and leaves one routing spot open, and flat timing, scan shift and the
+four-state check pass (routing record of the top, section *Layout of
+commit 37ac27e*). The top's service-class ECO has not been laid out on
+that layout yet. `Open figures`_ lists the older
 figures that the rest of this document still gives.
 
 Unless a figure names another source, it comes from ``make signoff`` at

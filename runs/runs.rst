@@ -660,6 +660,15 @@ is named in the last column.
      - 0 (detailed route)
      - 6,281.0
      - ``sbs_route.rst``
+   * - sbs
+     - output swap of commit 06ce861 on the layout of commit 37ac27e (4 cells to SLVT), final views: flat timing passes (setup +9.0 ps at SS); sign-off SIGNOFF OPEN, 29 passed, routing open at one spot on M3
+     - +1.9
+     - 0
+     - +3.3
+     - -
+     - 0 (detailed route)
+     - 6,281.0
+     - ``sbs_route.rst``
 
 The placement entry checks, seen failing on purpose, are recorded in
 ``place_entry_checks.rst``.

@@ -10,22 +10,23 @@ design is one top level (`sbs`) and eight placements of one hardened bank
 partition (`sbs_bank`), each bank with two `fakeregfile_128x64` SRAMs and
 eight oldest-first selection trees.
 
-![Routed top level of commit 3f5ba8f (the flow's final database): eight partitions in two rows, link logic in the west and east regions](runs/sbs_route.png)
+![Routed top level of commit 06ce861 (the flow's final database of the layout of commit 37ac27e): eight partitions in two rows, link logic in the west and east regions](runs/sbs_route.png)
 
 The design at the current commit is **not signed off**. Two RTL changes
 after the freeze (commits 622897d and c09d7d5, see RTL freeze) change the
-top level, which was laid out again at commit 37ac27e
-(`runs/sbs_route.rst`, section *Layout of commit 37ac27e*). On that
-layout `make signoff-top` passes every check but routing (one spot on M3
-where a net that the ECO stage routed again stands too close to VSS;
-LVS passes) and DRC, which had not ended when this was written: setup
-+1.9 ps at SS, hold +3.3 ps at FF. The port registers on `clk` lie within
-15.6 ps of their mean at SS and 12.2 ps at FF (`make targets`), scan
-shift and the four-state check pass, and flat timing meets hold in both
-modes but misses setup by 5.8 ps at SS on one output, `ingress_fill[27]`
-(`signoff/pending`). The top's service-class ECO has not been laid out on
-this layout; its patch script passes its preview on the synthesized
-netlist of commit c09d7d5 (119 cells added). The bank partition is
+top level, which was laid out again at commit 37ac27e and given a
+threshold swap on its output paths at commit 06ce861
+(`runs/sbs_route.rst`, section *Layout of commit 37ac27e*). On the final
+database of commit 06ce861 `make signoff-top` gives SIGNOFF OPEN: 29
+checks pass, and routing is open on one spot on M3 where a net that the ECO stage
+routed again stands too close to VSS (`signoff/pending`); LVS and DRC
+pass, setup +1.9 ps at SS, hold +3.3 ps at FF. Flat timing passes in both
+modes (setup +9.0 ps at SS, hold +5.2 ps at FF), the port registers on
+`clk` lie within 15.6 ps of their mean at SS and 12.2 ps at FF
+(`make targets`), and scan shift and the four-state check pass. The top's
+service-class ECO has not been laid out on this layout; its patch script
+passes its preview on the synthesized netlist of commit c09d7d5 (119
+cells added). The bank partition is
 unchanged by both changes; its flow,
 rebuilt from synthesis on a new machine, gives the recorded cell count
 (21,238), SLVT share (19.8%) and starting utilization (51.8%), and its
@@ -52,8 +53,8 @@ signs a design off.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 941 ps | bank sign-off: +14.4 ps; bank service-class ECO sign-off: +12.1 ps; top sign-off (SIGNOFF PASS) on the flow's final database of commit 1326069: +5.4 ps; flat: +5.1 ps; layout of commit 37ac27e: top sign-off +1.9 ps, flat **-5.8 ps** (`ingress_fill[27]`) | bank: commit 2ecc1f7, `runs/sbs_bank_route.rst` and `runs/eco_bank.rst`; top and flat: final database of commit 1326069, `runs/sbs_route.rst` and `runs/flat_timing.rst`; earlier runs in `runs/runs.rst` |
-| hold at SS and FF | met | bank sign-off: +10.2 ps at FF; bank service-class ECO sign-off: +0.6 ps at FF; top sign-off (SIGNOFF PASS) on the flow's final database of commit 1326069: +5.9 ps, met at SS, TT and FF in both modes; flat: +5.0 ps at FF (shift), +5.6 ps at FF (func); layout of commit 37ac27e: top sign-off +3.3 ps at FF, flat +5.2 ps at FF in both modes | as above; commit 37ac27e: `runs/sbs_route.rst` |
+| core clock at SS (0.63 V, 100 C) | 941 ps | bank sign-off: +14.4 ps; bank service-class ECO sign-off: +12.1 ps; top sign-off (SIGNOFF PASS) on the flow's final database of commit 1326069: +5.4 ps; flat: +5.1 ps; layout of commit 37ac27e with the output swap of commit 06ce861: top sign-off +1.9 ps, flat +9.0 ps | bank: commit 2ecc1f7, `runs/sbs_bank_route.rst` and `runs/eco_bank.rst`; top and flat: final database of commit 1326069, `runs/sbs_route.rst` and `runs/flat_timing.rst`; earlier runs in `runs/runs.rst` |
+| hold at SS and FF | met | bank sign-off: +10.2 ps at FF; bank service-class ECO sign-off: +0.6 ps at FF; top sign-off (SIGNOFF PASS) on the flow's final database of commit 1326069: +5.9 ps, met at SS, TT and FF in both modes; flat: +5.0 ps at FF (shift), +5.6 ps at FF (func); layout of commit 37ac27e with the output swap of commit 06ce861: top sign-off +3.3 ps at FF, flat +5.2 ps at FF in both modes | as above; commit 06ce861: `runs/sbs_route.rst` |
 | throughput | 1000 cells per 1000 cycles | 1000 | bench run `workload`, commit 08174e8 |
 | idle-link latency | at most 28 cycles | 24 (10 at best) | bench run `latency`, commit 08174e8 |
 | drops behind an obeying upstream | none | none, peak occupancy 244 of 256 | bench run `hotspot`, commit 08174e8 |
@@ -63,10 +64,10 @@ signs a design off.
 | outline | twice as wide as high | 440.64 x 220.32 um | `runs/sbs_place.rst` |
 | placed cells | about 203,000 | 205,729 routed (top 35,825, each bank 21,238) | `runs/targets.rst`, `make signoff` at commit 007908e |
 | SRAM macros | 16 | 16 | `runs/sbs_bank_place.rst` |
-| port registers of the top on `clk` | within 30 ps of their mean arrival | 15.6 ps at SS (489.1 to 518.2 ps, mean 502.7 ps), 12.2 ps at FF, on the layout of commit 37ac27e | `runs/targets.rst`, `make targets-top` at commit 37ac27e |
+| port registers of the top on `clk` | within 30 ps of their mean arrival | 15.6 ps at SS (489.1 to 518.2 ps, mean 502.7 ps), 12.2 ps at FF, on the layout of commit 37ac27e | `runs/targets.rst`, `make targets-top` at commits 37ac27e and 06ce861 |
 | first global route of the top | no overflow | no overflow, strips at most 40.4% used | `runs/sbs_place.rst` |
 | static IR drop | 1.0% partition, 2.0% top | bank 0.78%; top, sign-off (SIGNOFF PASS) on the flow's final database of commit 1326069: 1.945% (VDD), 1.907% (VSS), fed over its M9 pins (estimates: 2.5 mW per SRAM, typical-only SRAM model) | bank: `make signoff` at commit 937661f; top: `runs/sbs_route.rst` |
-| DRC and LVS | clean | bank clean in its sign-off run; top, flow's final database of commit 1326069 (SIGNOFF PASS): routing 0 violations, LVS clean, DRC clean on the deck's 207 of 1,035 windows | bank: commit 2ecc1f7; top: `runs/sbs_route.rst` |
+| DRC and LVS | clean | bank clean in its sign-off run; top, flow's final database of commit 1326069 (SIGNOFF PASS): routing 0 violations, LVS clean, DRC clean on the deck's 207 of 1,035 windows; layout of commit 37ac27e: LVS and DRC pass, routing **open** on one spot on M3 (3 markers) | bank: commit 2ecc1f7; top: `runs/sbs_route.rst` |
 
 ## RTL freeze
 
@@ -176,20 +177,17 @@ yet.
 
 ## Open items
 
-- Flat timing of the layout of commit 37ac27e misses setup by 5.8 ps at
-  SS (func) on the output `ingress_fill[27]` from `u_free_map.fill_level[3]`,
-  which the top alone meets by 6.3 ps: flat timing counts the output
-  budgets from the mean clock arrival over every register, the
-  partitions' included, which lies before the top's own. The input hold
-  paths, which missed by 5.8 ps at FF on the layout of commit 622897d,
-  get a delay cell in the top's ECO stage for the same reason and now meet
-  flat hold (+5.2 ps at FF).
+- Flat timing counts the port budgets from the mean clock arrival over
+  every register, the partitions' included, which lies before the top's
+  own mean (about 12 ps on the layout of commit 37ac27e). The top's ECO
+  stage gives the input paths under 20 ps of hold a delay cell, and the
+  output swap stage gives the output paths under 20 ps of setup SLVT
+  cells; both margins are set from that one layout.
 - On the layout of commit 37ac27e the ECO stage's second route attempt
   left one spot on M3 where `net17710` stands too close to `VSS`
-  (sign-off's routing check; LVS passes); on the layout of commit 622897d
-  it left two shorts to a supply. The stage's route ends after the
-  router's iteration 1 (below), which does not clear such markers. The
-  sign-off's DRC of this layout had not ended when this was written.
+  (sign-off's routing check; LVS and DRC pass); on the layout of commit
+  622897d it left two shorts to a supply. The stage's route ends after the
+  router's iteration 1 (below), which does not clear such markers.
 - The port registers' clock is held by two steps: the tree step balances
   their leaves at SS on placement estimates, and the ECO stage trims them
   on the extracted route (114 buffers on this layout), since the routed
