@@ -27,6 +27,41 @@ proc repair_timing {args} {
   }
 }
 
+# Make a cell and its output net, placed at x y (database units)
+# The stage also repairs databases that it has changed before: the
+# service-class ECO repairs a copy of the frozen top's final database, which
+# holds this stage's clktrim_*, input_delay_*, hold_delay_* and load_buffer_*
+# cells. Each new cell is named PREFIX_N and its net PREFIX_N_net, with N
+# the first number from FIRST up, past those given before in this session,
+# that names neither a cell nor a net.
+set ::next_name [dict create]
+proc new_cell {block master prefix first x y} {
+  set index [expr {[dict exists $::next_name $prefix] ? [dict get $::next_name $prefix] : $first}]
+  while {[$block findInst "${prefix}_$index"] ne "NULL" || [$block findNet "${prefix}_${index}_net"] ne "NULL"} {
+    incr index
+  }
+  dict set ::next_name $prefix [expr {$index + 1}]
+  set inst [odb::dbInst_create $block $master "${prefix}_$index"]
+  set net [odb::dbNet_create $block "${prefix}_${index}_net"]
+  if {$inst eq "NULL" || $net eq "NULL"} {
+    error "eco: ${prefix}_$index or its net could not be made"
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return [list $inst $net]
+}
+
+# Put a delay cell ahead of a register's data pin, beside the register
+proc insert_delay_cell {block master iterm prefix} {
+  lassign [[$iterm getInst] getLocation] x y
+  lassign [new_cell $block $master $prefix 1 $x $y] delay net
+  [$delay findITerm A] connect [$iterm getNet]
+  [$delay findITerm Y] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  return [$delay getName]
+}
+
 # Trim the port registers' leaves on the extracted route, ahead of the repairs
 # The specification (Clock trees) holds the top's port registers on the core
 # clock within 30 ps of their mean arrival at each corner. The clock tree
@@ -110,7 +145,14 @@ proc trim_port_clocks {} {
     if {!$count} {
       continue
     }
-    set driver [[$block findNet $name] getFirstOutput]
+    set leaf [$block findNet $name]
+    if {$leaf eq "NULL"} {
+      error "eco: no leaf net $name"
+    }
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "eco: leaf $name of port registers has no driver"
+    }
     set inst [$driver getInst]
     set cell [[$inst getMaster] getName]
     if {![string match BUF* $cell] && ![string match ICG* $cell]} {
@@ -120,11 +162,8 @@ proc trim_port_clocks {} {
     lassign [$inst getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
       set source [$input getNet]
-      set buffer [odb::dbInst_create $block $master "clktrim_${added}"]
-      set net [odb::dbNet_create $block "clktrim_${added}_net"]
+      lassign [new_cell $block $master clktrim 0 $x $y] buffer net
       $net setSigType CLOCK
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect $source
       $input disconnect
       [$buffer findITerm Y] connect $net
@@ -174,17 +213,8 @@ proc delay_hold_endpoints {} {
       puts "eco: $name left under the hold margin (setup slack $setup ps)"
       continue
     }
-    set inst [$iterm getInst]
-    set cell "hold_delay_[incr count]"
-    set delay [odb::dbInst_create $block $master $cell]
-    set net [odb::dbNet_create $block "${cell}_net"]
-    lassign [$inst getLocation] x y
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
-    [$delay findITerm A] connect [$iterm getNet]
-    [$delay findITerm Y] connect $net
-    $iterm disconnect
-    $iterm connect $net
+    set cell [insert_delay_cell $block $master $iterm hold_delay]
+    incr count
     puts "eco: $name gets $cell ($::env(HOLD_DELAY_CELL)), setup slack $setup ps before it"
   }
 }
@@ -239,17 +269,8 @@ proc delay_input_holds {} {
       incr kept
       continue
     }
-    set inst [$iterm getInst]
-    set cell "input_delay_[incr count]"
-    set delay [odb::dbInst_create $block $master $cell]
-    set net [odb::dbNet_create $block "${cell}_net"]
-    lassign [$inst getLocation] x y
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
-    [$delay findITerm A] connect [$iterm getNet]
-    [$delay findITerm Y] connect $net
-    $iterm disconnect
-    $iterm connect $net
+    insert_delay_cell $block $master $iterm input_delay
+    incr count
   }
   puts "eco: $count input paths given a $::env(HOLD_DELAY_CELL) for flat hold, $kept left"
 }
@@ -267,7 +288,6 @@ proc delay_input_holds {} {
 # centroid, driving every load of the net within LOAD_RADIUS um of it; the
 # nets are routed again afterwards.
 set ::load_slews_repaired 0
-set ::load_buffers 0
 proc repair_load_slews {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -332,11 +352,11 @@ proc repair_load_slews {} {
       # The buffer is made in the database (insert_buffer stopped on a
       # segmentation fault in this build); detailed placement legalizes it.
       set master [[ord::get_db] findMaster $::env(LOAD_BUFFER)]
-      set name "load_buffer_[incr ::load_buffers]"
-      set buffer [odb::dbInst_create $block $master $name]
-      set load_net [odb::dbNet_create $block "${name}_net"]
-      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-      $buffer setPlacementStatus PLACED
+      if {$master eq "NULL"} {
+        error "eco: no master $::env(LOAD_BUFFER)"
+      }
+      lassign [new_cell $block $master load_buffer 1 [expr {round($x)}] [expr {round($y)}]] buffer load_net
+      set name [$buffer getName]
       [$buffer findITerm A] connect [$block findNet $net]
       [$buffer findITerm Y] connect $load_net
       foreach iterm $loads {
@@ -378,7 +398,8 @@ proc global_route {args} {
 # status 3, so that scripts/eco_attempts.sh runs it again from its input
 # database with their wires destroyed too. This happens at most
 # SHORT_RESTARTS times a run (counted in SHORT_RESTART_LOG); after that the
-# database is written with the violations, for sign-off to report.
+# database is written with the violations, and their nets are listed in
+# LEFT_NETS for the route repair stage (route_repair_top.tcl).
 rename write_db write_db_default
 proc write_db {args} {
   set file [open $::env(REPORTS)/eco_drc.rpt]
@@ -423,6 +444,12 @@ proc write_db {args} {
   if {[llength $nets] > 0} {
     puts "eco: [llength $nets] nets left in violations after $restarts restarts: [join $nets { }]"
   }
+  # The nets left in violation go to LEFT_NETS, for the route repair stage
+  set file [open $::env(LEFT_NETS) w]
+  foreach name $nets {
+    puts $file $name
+  }
+  close $file
   write_db_default {*}$args
 }
 
