@@ -164,7 +164,7 @@ eco-gds-top: $(ECO_PNR)/sbs/sbs.gds
 # report of its last detailed route
 eco_sbs_bank_routed := 2_route
 eco_sbs_bank_drc := $(ECO_PNR)/sbs_bank/reports/eco_drc.rpt
-eco_sbs_routed := 3_repair
+eco_sbs_routed := 4_route_repair
 eco_sbs_drc := $(ECO_PNR)/sbs/reports/repair/eco_drc.rpt
 
 # One level: $(call eco_level,DESIGN)
@@ -266,8 +266,25 @@ $(ECO_PNR)/sbs/3_repair.odb: $(ECO_PNR)/sbs/3_repair.sum
 	@set -o pipefail; env INPUT_ODB=$(@D)/2_route.odb OUTPUT_ODB=$@.tmp REPORTS=$(@D)/reports/repair SET_RC=$(SET_RC) \
 	  SPEF=$(@D)/2_route.spef ROUTE_DRC=$(@D)/reports/repair/patch_drc.rpt \
 	  RESTART_NETS=$(@D)/reports/repair/eco_restart_nets.txt SHORT_RESTART_LOG=$(@D)/reports/repair/eco_short_restarts.txt \
+	  LEFT_NETS=$(@D)/reports/repair/eco_left_nets.txt \
 	  $(eco_sbs_env) $(eco_sbs_repair) scripts/eco_attempts.sh $(TOP_ROUTE_OPENROAD) flow/eco_hold_top.tcl \
 	  2>&1 | tee $(@D)/logs/3_repair.log
+	@mv $@.tmp $@
+
+# The nets that the repair's route left in violation are routed again, as
+# on the frozen top (flow/route_repair_top.tcl)
+.PHONY: eco-route-repair-top
+eco-route-repair-top: $(ECO_PNR)/sbs/4_route_repair.odb
+$(ECO_PNR)/sbs/4_route_repair.sum: $(ECO_PNR)/sbs/3_repair.odb flow/route_repair_top.tcl flow/eco_restart.tcl scripts/eco_attempts.sh FORCE
+	@$(call eco_sum,$(filter-out FORCE,$^) $(ECO_PNR)/sbs/reports/repair/eco_left_nets.txt,$(eco_sbs_env) $(top_route_repair) threads=$(TOP_ROUTE_THREADS))
+
+$(ECO_PNR)/sbs/4_route_repair.odb: $(ECO_PNR)/sbs/4_route_repair.sum
+	@echo "eco: sbs route repair"
+	@rm -f $(@D)/reports/route_repair/eco_drc.rpt $(@D)/reports/route_repair/left_nets.txt
+	@set -o pipefail; env INPUT_ODB=$(@D)/3_repair.odb OUTPUT_ODB=$@.tmp REPORTS=$(@D)/reports SET_RC=$(SET_RC) \
+	  $(eco_sbs_env) $(top_route_repair) LEFT_NETS=$(@D)/reports/repair/eco_left_nets.txt \
+	  RESTART_NETS=$(@D)/reports/route_repair_restart_nets.txt \
+	  scripts/eco_attempts.sh $(TOP_ROUTE_OPENROAD) flow/route_repair_top.tcl 2>&1 | tee $(@D)/logs/4_route_repair.log
 	@mv $@.tmp $@
 
 # Preview the top's patch against its frozen netlist

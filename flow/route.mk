@@ -208,25 +208,35 @@ top_eco := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SETUP_MARGIN=5 HOLD_MARGIN=5 L
   HOLD_DELAY_CELL=HB2xp67_ASAP7_75t_R HOLD_DELAY_SETUP=200 HOLD_BUFFER_PERCENT=50 HOLD_CELLS="HB*_ASAP7_75t_R" END_ITERATION=1 ROUTE_ATTEMPTS=3 FILL_WINDOW=3 FILL_CELLS="$(FILL_CELLS)" \
   SPEF=$(PNR)/sbs/12_detail_route.spef ROUTE_DRC=$(PNR)/sbs/reports/route_drc.rpt \
   RESTART_NETS=$(PNR)/sbs/reports/eco_restart_nets.txt SHORT_RESTARTS=1 \
-  SHORT_RESTART_LOG=$(PNR)/sbs/reports/eco_short_restarts.txt
+  SHORT_RESTART_LOG=$(PNR)/sbs/reports/eco_short_restarts.txt LEFT_NETS=$(PNR)/sbs/reports/eco_left_nets.txt
 # OUTPUT_SETUP_MARGIN is the setup slack at SS under which a path to a data
 # output takes SLVT cells: flat timing counts output budgets from a mean
 # about 12 ps before the top's own (output_swap_top.tcl).
 top_output_swap := OUTPUT_SETUP_MARGIN=20 HOLD_MARGIN=5 SPEF=$(PNR)/sbs/13_eco.spef
+# The route repair routes again the nets that the ECO stage left in
+# violation (LEFT_NETS), every other wire kept, and ends its route as the
+# ECO stage does (route_repair_top.tcl).
+top_route_repair := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 END_ITERATION=1 ROUTE_ATTEMPTS=3 \
+  LEFT_NETS=$(PNR)/sbs/reports/eco_left_nets.txt RESTART_NETS=$(PNR)/sbs/reports/route_repair_restart_nets.txt
 top_finish := RCX_RULES=$(RCX_RULES) DEF=$(PNR)/sbs/final.def NETLIST=$(PNR)/sbs/final.v
 
-.PHONY: cts-top route-top eco-top output-swap-top final-top gds-top
+.PHONY: cts-top route-top eco-top output-swap-top route-repair-top final-top gds-top
 
 cts-top: $(PNR)/sbs/10_cts.odb
 route-top: $(PNR)/sbs/12_detail_route.odb
 eco-top: $(PNR)/sbs/13_eco.odb
 output-swap-top: $(PNR)/sbs/14_output_swap.odb
+route-repair-top: $(PNR)/sbs/15_route_repair.odb
 final-top: $(PNR)/sbs/final.odb
 gds-top: $(PNR)/sbs/sbs.gds
 
 sbs_12_detail_route_openroad := $(TOP_ROUTE_OPENROAD)
 sbs_13_eco_openroad := scripts/eco_attempts.sh $(TOP_ROUTE_OPENROAD)
-sbs_13_eco_reports := $(PNR)/sbs/reports/eco_drc.rpt $(PNR)/sbs/reports/eco_short_restarts.txt
+sbs_13_eco_reports := $(PNR)/sbs/reports/eco_drc.rpt $(PNR)/sbs/reports/eco_short_restarts.txt \
+  $(PNR)/sbs/reports/eco_left_nets.txt
+sbs_15_route_repair_openroad := scripts/eco_attempts.sh $(TOP_ROUTE_OPENROAD)
+sbs_15_route_repair_reports := $(PNR)/sbs/reports/route_repair/eco_drc.rpt $(PNR)/sbs/reports/route_repair/left_nets.txt
+sbs_15_route_repair_threads := $(TOP_ROUTE_THREADS)
 sbs_12_detail_route_threads := $(TOP_ROUTE_THREADS)
 sbs_13_eco_threads := $(TOP_ROUTE_THREADS)
 
@@ -251,10 +261,14 @@ $(PNR)/sbs/13_eco.spef: $(PNR)/sbs/13_eco_spef.sum
 	@mv $@.tmp $@
 
 $(eval $(call route_stage,sbs,14_output_swap,13_eco,flow/output_swap_top.tcl,$(top_output_swap),$(TOP_FAST_VIEW) $(PNR)/sbs/13_eco.spef))
-$(eval $(call route_stage,sbs,final,14_output_swap,flow/finish.tcl,$(top_finish),$(TOP_FAST_VIEW) $(PNR)/sbs/reports/eco_drc.rpt))
+$(eval $(call route_stage,sbs,15_route_repair,14_output_swap,flow/route_repair_top.tcl,$(top_route_repair),$(PNR)/sbs/reports/eco_left_nets.txt flow/eco_restart.tcl scripts/eco_attempts.sh))
+$(eval $(call route_stage,sbs,final,15_route_repair,flow/finish.tcl,$(top_finish),$(TOP_FAST_VIEW) $(PNR)/sbs/reports/eco_drc.rpt))
 $(PNR)/sbs/reports/eco_drc.rpt: $(PNR)/sbs/13_eco.odb
 	@test -f $@
 	@echo "pnr: sbs ECO route violations $$(grep -c 'violation type' $@)"
+$(PNR)/sbs/reports/eco_left_nets.txt: $(PNR)/sbs/13_eco.odb
+	@test -f $@
+	@echo "pnr: sbs ECO route left violations on $$(grep -c . $@) nets that it routed"
 
 # Stream the top with the partition's layout as a cell of its own
 $(PNR)/sbs/gds.sum: $(PNR)/sbs/final.odb $(PNR)/sbs_bank/sbs_bank.gds scripts/place_gds_blocks.py FORCE
