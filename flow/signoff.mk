@@ -178,3 +178,11 @@ signoff-step-fail:
 	  echo "signoff-step-fail: $$target with the $$list list: $$verdict, expected $$expected, $$mark"; \
 	done; \
 	[ $$failed -eq 0 ] && echo "signoff-step-fail: every verdict as expected"
+
+# Show that the own metal spacing decks, which sign-off runs beside the
+# kit's, fail on a gap under each of their rules and pass the same figures
+# at their limits
+# The test draws with the klayout module: PYTHON_EXE's, or python3's.
+.PHONY: metal-spacing-fail
+metal-spacing-fail:
+	@$(or $(PYTHON_EXE),python3) scripts/metal_spacing_fail.py signoff/metal_spacing.drc signoff/short_edge_spacing.drc $(BUILD)/metal_spacing_test

@@ -42,7 +42,8 @@ bank_flow() {
   step sbs_bank-early signoff run signoff/sbs_bank.toml --early build/pnr/sbs_bank/9_place.odb -j 4 --out "$out/sbs_bank-early" &&
   step sbs_bank-floorplan make check-floorplan &&
   step sbs_bank-floorplan-bad make check-floorplan-fail &&
-  step signoff-step-bad make signoff-step-fail
+  step signoff-step-bad make signoff-step-fail &&
+  step metal-spacing-bad make metal-spacing-fail
 }
 
 # Top synthesis and its constraints
@@ -73,7 +74,7 @@ wait $first $second $third $fourth
 cat "$out"/group1.txt "$out"/group2.txt "$out"/group3.txt "$out"/group4.txt
 passed=$(cat "$out"/group*.txt | grep -c '^ci: PASS' || true)
 failed=$(cat "$out"/group*.txt | grep -c '^ci: FAIL' || true)
-expected=12
+expected=13
 if [ $((passed + failed)) -ne $expected ]; then
   failed=$((expected - passed))
   echo "ci: $((expected - passed)) steps did not run because an earlier one failed"

@@ -12,6 +12,14 @@ synth = "build/synth/sbs/synth.v"
 odb = "build/pnr/sbs/final.odb"
 gds = "build/pnr/sbs/sbs.gds"
 
+# The kit's deck misses metal gaps at short edges (the decks' headers say
+# which), so every metal gap is also held to the layer's smallest spacing
+# (metal_spacing), and M1 to M3 gaps at edges of 36 nm or less to the
+# design rule manual's spacings for them (short_edge_spacing), on the
+# whole layout
+[decks]
+own = ["signoff/metal_spacing.drc", "signoff/short_edge_spacing.drc"]
+
 # The SRAM sits inside every bank partition. Its own model stands in for
 # the kit's, whose ports differ from the LEF, and its Liberty is typical only.
 [[macro]]

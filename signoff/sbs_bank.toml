@@ -7,6 +7,14 @@ synth = "build/synth/sbs_bank/synth.v"
 odb = "build/pnr/sbs_bank/final.odb"
 gds = "build/pnr/sbs_bank/sbs_bank.gds"
 
+# The kit's deck misses metal gaps at short edges (the decks' headers say
+# which), so every metal gap is also held to the layer's smallest spacing
+# (metal_spacing), and M1 to M3 gaps at edges of 36 nm or less to the
+# design rule manual's spacings for them (short_edge_spacing), on the
+# whole layout
+[decks]
+own = ["signoff/metal_spacing.drc", "signoff/short_edge_spacing.drc"]
+
 # The kit ships this SRAM with a model whose ports differ from its LEF, so
 # the project's own model stands in. Its Liberty is typical only.
 [[macro]]

@@ -11,6 +11,14 @@ synth = "build/eco/synth/sbs/synth.v"
 odb = "build/eco/pnr/sbs/final.odb"
 gds = "build/eco/pnr/sbs/sbs.gds"
 
+# The kit's deck misses metal gaps at short edges (the decks' headers say
+# which), so every metal gap is also held to the layer's smallest spacing
+# (metal_spacing), and M1 to M3 gaps at edges of 36 nm or less to the
+# design rule manual's spacings for them (short_edge_spacing), on the
+# whole layout
+[decks]
+own = ["signoff/metal_spacing.drc", "signoff/short_edge_spacing.drc"]
+
 # Ports, pins and outline stay as they were. The partitions are boxes
 # here, so eco-compare-top counts the partition instances that changed.
 [frozen]

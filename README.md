@@ -93,6 +93,27 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`, and the `signoff` command, which
 is the project's sign-off. Only its verdict SIGNOFF PASS counts as signed
 off. The protocol models need Rumur (`apt-get install rumur`).
 
+The kit's DRC deck that sign-off runs misses metal gaps at short edges on
+M1 to M3. In its text, the side-to-side rule (S.1, 18 nm) drops a marker
+that touches any edge shorter than 36 nm, and the tip-to-side rule (S.2,
+25 nm) drops one that touches any edge of 36 nm or more, so a gap between
+a line end and the side of a wire is measured by neither rule, however
+small. Its tip-to-tip rules drop markers that touch an edge of 36 nm or
+more (S.3) or of 24 nm or more (S.4 and S.5).
+The deck also reads only a sample of 10 um windows on a large die. So each
+sign-off configuration names an own deck, `signoff/metal_spacing.drc`,
+which sign-off runs on the whole GDS (item `own/metal_spacing` of its drc
+check). On M1 to M3 it measures the five spacings of the kit's design rule
+manual (section 3.12, table 3.12.1) on edges classed by their lengths:
+18 nm side to side, 25 nm tip to side, and 27 or 31 nm tip to tip. On M4 to
+M9 it holds every facing gap to the layer's smallest spacing (24 nm on M4
+and M5, 32 on M6 and M7, 40 on M8 and M9), and leaves those layers'
+tip-to-tip spacings and the corner-to-corner rules to the kit's deck.
+`make metal-spacing-fail` draws a gap under each M3 rule and under M4's
+smallest spacing, and the same figures at their limits, and passes only
+if the deck reports exactly each bad gap's rule and nothing on the good
+ones.
+
 Make `build/` a link to a folder with room for the databases, or let the
 first make create it.
 
@@ -103,12 +124,12 @@ first make create it.
 | `make model` | the Murphi pipeline and flow-control models, about 6 minutes |
 | `make synth-bank`, `make synth-top` | synthesis of each level |
 | `make place-bank`, `make cts-bank`, `make route-bank`, `make final-bank`, `make gds-bank`, `make abstract-routed-bank` | the bank's physical flow, restarting from the first stage whose inputs changed |
-| `make place-top`, `make cts-top`, `make route-top`, `make eco-top`, `make final-top`, `make gds-top` | the top's physical flow against the bank's routed views |
+| `make place-top`, `make cts-top`, `make route-top`, `make eco-top`, `make output-swap-top`, `make route-repair-top`, `make final-top`, `make gds-top` | the top's physical flow against the bank's routed views; the route repair routes again, on the routed database, the nets that the ECO stage's route left in violation |
 | `make check-floorplan`, `make check-floorplan-top` | floorplan and scan targets on the placed design |
 | `make targets` | SLVT share, utilization, channels, outline and clock latency of both levels, written to `runs/targets.rst` |
 | `make flat-timing` | flat timing of the assembled design in `sta`, func and shift at SS, TT and FF |
 | `make scan-shift-bank`, `make scan-shift-top`, `make four-state-bank`, `make four-state-top` | scan shift through every chain and the four-state reset check on the final netlists |
-| `make targets-fail`, `make flat-timing-fail`, `make netlist-sim-fail`, `make check-floorplan-fail`, `make signoff-step-fail` | each own check run on a bad input, passing only if the check fails (the last one: make signoff's step verdicts against listed and unlisted misses, a crash and a stale row) |
+| `make targets-fail`, `make flat-timing-fail`, `make netlist-sim-fail`, `make check-floorplan-fail`, `make signoff-step-fail`, `make metal-spacing-fail` | each own check run on a bad input, passing only if the check fails (`signoff-step-fail`: make signoff's step verdicts against listed and unlisted misses, a crash and a stale row; `metal-spacing-fail`: the own metal spacing deck on seven gaps under its rules and six at their limits) |
 | `make signoff` | the whole sign-off, taking hours: both levels rebuilt to GDS, the sign-off command on the bank (beside the top's layout) and then on the top, and the target, flat timing, scan shift and four-state scripts, then the service-class ECO of both levels with its sign-off runs and the same scripts on its assembly, with the summary in `build/signoff/summary.txt`. Up to `SIGNOFF_PARALLEL` (5) steps run at once, each on CPUs of its own; a step runs only when the steps it needs passed, the others go on after a failure, and a failed or skipped step (not an OPEN verdict) fails the target at the end. A miss of the project's own checks is OPEN when `signoff/pending` lists it under the step's name (`flat_timing` for flat-timing), and a step that passes while still listed fails |
 | `make signoff-bank`, `make signoff-top` | one level's sign-off run, with reports in `build/signoff/sbs_bank` or `build/signoff/sbs` |
 | `make abstract-routed-top`, `make budgets-bank` | the top's LEF, Liberty at SS, TT and FF (one OpenROAD session a corner) and port budgets, and the bank's port budgets, from the routed databases; `make signoff` writes both last |
