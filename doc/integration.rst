@@ -30,6 +30,18 @@ commit 37ac27e*). The top's service-class ECO has not been laid out on
 that layout yet. `Open figures`_ lists the older
 figures that the rest of this document still gives.
 
+The element does not meet the ASAP7 design rule manual's M1 to M3
+spacings at short edges (section 3.12, table 3.12.1: 25 nm tip to side,
+27 and 31 nm tip to tip), which the kit's DRC deck does not measure. The
+project's own deck (``signoff/short_edge_spacing.drc``) finds them at via
+landing pads: 6,839 in each bank partition (sign-off's count) and 14,809
+edge pairs in the top's own wiring, on the layout rebuilt at commit b644072 (routing record of the
+bank, section *Metal spacing at short edges*; routing record of the top,
+section *Route repair and metal spacing at short edges*). A chip-level
+DRC that measures these rules will report them. The same layout keeps one
+gap of 14 nm on M3 at 4.47, 37.78 um, between ``net17710`` and a VSS via
+pad, under the 18 nm that the manual allows on M3 anywhere.
+
 Unless a figure names another source, it comes from ``make signoff`` at
 commit 937661f, described in the run record *Whole sign-off from a clean
 checkout*, or from the files that this run wrote into its build folder.

@@ -434,3 +434,26 @@ on the same build:
 
 The partition's service-class ECO is signed off on its own level. The
 top's ECO on these views has not been run.
+
+Metal spacing at short edges
+----------------------------
+
+Commit b644072 adds two own decks to every sign-off configuration (the
+bank's routing record, section *Metal spacing at short edges*, says why).
+The partition's ECO was rebuilt on the rebuilt bank with the same scripts
+(``make eco-gds-bank eco-abstract-bank``, 3 threads on CPUs 12 to 14): 285
+cells added with 20 spares taken, the route clean (0 violations). ``make
+signoff-eco-bank`` on it:
+
+.. code-block:: text
+
+   OPEN  drc          5 of 9 items passed, 654 s
+   figures: synth_cells=21136 ... cell_area_um2=2791 ... power_mw=22.089 period_ns=0.941 setup_slack_ns=0.012092 hold_slack_ns=0.000565 ...
+   SIGNOFF OPEN sbs_bank_eco (not signed off): 29 passed; open: drc; not applicable: antenna, rebuilt, levels, faults
+
+``own/metal_spacing`` passes. ``own/short_edge_spacing`` fails as on the
+bank, at via landing pads: M1.S.2 3,859 markers (gaps 18 to 24 nm, 3,350
+of them 18 nm), M1.S.4 1,603 (1,725 edge pairs at 19 to 25 nm), M1.S.5 605
+(18 to 30 nm) and M3.S.2 960 (all 21 nm). The pending row
+``sbs_bank_eco:drc`` lists the miss. Every other check, setup +12.1 ps at
+SS and hold +0.6 ps at FF among them, is as before.

@@ -417,6 +417,15 @@ is named in the last column.
      - 0
      - 2,759.4
      - ``sbs_bank_route.rst``
+   * - sbs_bank
+     - the same flow rebuilt from synthesis, signed off with the own metal spacing decks (commit b644072): SIGNOFF OPEN, drc open on 6,839 gaps under the M1 and M3 spacings at short edges, at via landing pads
+     - +14.4
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 2,759.4
+     - ``sbs_bank_route.rst``
    * - sbs
      - detailed route to iteration 7 on the signed-off partition (commit 2ecc1f7), extracted
      - -6.8
@@ -473,6 +482,15 @@ is named in the last column.
      - ``eco_bank.rst``
    * - sbs_bank
      - the same with a 12 ps setup margin at global route; sign-off passes every check (the two stale pending rows aside) and recorded
+     - +12.1
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 2,791.0
+     - ``eco_bank.rst``
+   * - sbs_bank
+     - the same rebuilt on the rebuilt bank, signed off with the own metal spacing decks (commit b644072): SIGNOFF OPEN, drc open on 7,027 gaps under the M1 and M3 spacings at short edges, at via landing pads
      - +12.1
      - 0
      - +0.6
@@ -662,6 +680,15 @@ is named in the last column.
      - ``sbs_route.rst``
    * - sbs
      - output swap of commit 06ce861 on the layout of commit 37ac27e (4 cells to SLVT), final views: flat timing passes (setup +9.0 ps at SS); sign-off SIGNOFF OPEN, 29 passed, routing open at one spot on M3
+     - +1.9
+     - 0
+     - +3.3
+     - -
+     - 0 (detailed route)
+     - 6,281.0
+     - ``sbs_route.rst``
+   * - sbs
+     - the same flow rebuilt from synthesis at commit b644072 with the route repair stage, final views: the repair put ``net17710`` back on the same spot; sign-off SIGNOFF OPEN, 27 passed, routing, drc (own metal spacing decks: the 14 nm gap and 21,518 gaps at short edges) and levels open; flat timing, targets, scan shift and four-state pass
      - +1.9
      - 0
      - +3.3

@@ -461,3 +461,83 @@ The run was not made with ``--record``, so ``runs/signoff.csv`` keeps the
 partition's baseline of the earlier run. Scan shift, four-state reset and
 flat timing with the top had not been run on this netlist when it was
 recorded here.
+
+Metal spacing at short edges
+----------------------------
+
+The kit's DRC deck, which sign-off runs on a sample of windows, drops from
+its M1 to M3 side-to-side rule (S.1, 18 nm) every marker that touches an
+edge shorter than 36 nm, and from its tip-to-side rule (S.2, 25 nm) every
+marker that touches an edge of 36 nm or more; its tip-to-tip rules drop
+markers that touch an edge of 36 nm (S.3) or 24 nm (S.4, S.5) or more.
+Commit b644072 gives every sign-off configuration two own decks, which
+sign-off runs on the whole GDS: ``signoff/metal_spacing.drc`` holds every
+facing gap to the layer's smallest spacing in the design rule manual,
+whatever the edges' lengths, and ``signoff/short_edge_spacing.drc``
+measures the manual's M1 to M3 spacings at short edges (section 3.12,
+table 3.12.1) as the table words them.
+
+The bank was rebuilt from synthesis on a new machine with the flow of
+commit 2ecc1f7, unchanged since (``make gds-bank abstract-routed-bank``):
+clock tree 42 s, global route 48 s, detailed route 941 s with 0
+violations, ECO 612 s, final stage 37 s, with the final figures above
+(21,238 cells, setup +14.4 ps at SS, hold +10.2 ps at FF).
+
+``make signoff-bank`` (3 jobs on CPUs 12 to 14) on this layout, run twice:
+first before the pending row was written (``SIGNOFF FAIL sbs_bank (not
+signed off): 28 passed; failed: drc``), then with the row:
+
+.. code-block:: text
+
+   OPEN  drc          5 of 9 items passed, 725 s
+   figures: ... cell_area_um2=2759.4 ... power_mw=22.092 period_ns=0.941 setup_slack_ns=0.014376 hold_slack_ns=0.010181 ...
+   SIGNOFF OPEN sbs_bank (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``own/metal_spacing`` passes: no facing gap lies under the layer's
+smallest spacing. ``own/short_edge_spacing`` fails on four rules. The
+counts are sign-off's; the gaps are read from the deck's report of the
+same run (``own1.lyrdb``, 1,685 edge pairs for M1.S.4, which sign-off
+counts as 1,582 markers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - spacing
+     - markers
+     - gaps found (nm, edge pairs)
+   * - M1.S.2, one edge 36 nm or shorter, the other longer
+     - 25 nm
+     - 3,751
+     - 18 (3,304), 24 (355), 23 (88), 22 (2), 19 (2)
+   * - M1.S.4, both edges shorter than 24 nm
+     - 31 nm
+     - 1,582
+     - 22 (1,333), 25 (328), 19 (24)
+   * - M1.S.5, one edge from 24 to 36 nm, the other shorter
+     - 31 nm
+     - 618
+     - 25 (476), 20 (102), 30 (24), 18 (13), 27 (3)
+   * - M3.S.2
+     - 25 nm
+     - 888
+     - 21 (888)
+
+A sample of 200 markers a rule was traced to the shapes at both of its
+edges (a KLayout script on the GDS). Every sampled M1 marker has the
+router's via1 landing pad (``VIA12``, 18 x 22 nm) on one side and a
+cell's M1 on the other, or on both sides. At (58.79, 55.58) um the pad
+sits on an AND3x1's output pin with its centre on the pin's left edge, so
+that its 22 nm side stands 9 nm out of the pin and 18 nm from the same
+cell's M1. Every sampled M3 marker is the 34 nm end of a power-grid via
+stack's M3 pad (90 x 34 nm, under ``VIA23`` and ``VIA34`` arrays), 21 nm
+from an M3 wire beside it, as at (38.91, 75.60) um. The kit's cells alone
+break none of these rules: the deck on the 212 cells of the RVT library's
+GDS, placed side by side, gave no marker.
+
+The router works to the kit's technology LEF, which holds these gaps to
+18 nm: it gives M1 no end-of-line spacing (only a keep-out at line ends
+under 18.25 nm wide), and M2 and M3 an end-of-line spacing of 18 nm at
+line ends under 25 nm wide, with 31 nm end to end. The pending row ``sbs_bank:drc`` lists the miss. A run-time copy of
+the technology LEF with the manual's 36 nm line-end width, and via pads
+kept inside the cells' pins, have not been tried.

@@ -10,27 +10,43 @@ design is one top level (`sbs`) and eight placements of one hardened bank
 partition (`sbs_bank`), each bank with two `fakeregfile_128x64` SRAMs and
 eight oldest-first selection trees.
 
-![Routed top level of commit 06ce861 (the flow's final database of the layout of commit 37ac27e): eight partitions in two rows, link logic in the west and east regions](runs/sbs_route.png)
+![Routed top level rebuilt at commit b644072 (the flow's final database, after the output swap and the route repair): eight partitions in two rows, link logic in the west and east regions](runs/sbs_route.png)
 
-The design at the current commit is **not signed off**. Two RTL changes
-after the freeze (commits 622897d and c09d7d5, see RTL freeze) change the
-top level, which was laid out again at commit 37ac27e and given a
-threshold swap on its output paths at commit 06ce861
-(`runs/sbs_route.rst`, section *Layout of commit 37ac27e*). On the final
-database of commit 06ce861 `make signoff-top` gives SIGNOFF OPEN: 29
-checks pass, and routing is open on one spot on M3 where a net that the ECO stage
-routed again stands too close to VSS (`signoff/pending`); LVS and DRC
-pass, setup +1.9 ps at SS, hold +3.3 ps at FF. Flat timing passes in both
-modes (setup +9.0 ps at SS, hold +5.2 ps at FF), the port registers on
-`clk` lie within 15.6 ps of their mean at SS and 12.2 ps at FF
-(`make targets`), and scan shift and the four-state check pass. The top's
+The design at the current commit is **not signed off**. Sign-off runs two
+own metal spacing decks on the whole GDS of each level, since the kit's
+deck misses gaps at short edges (see Using the repository). Both levels
+break the design rule manual's M1 and M3 spacings at short edges at via
+landing pads: the rebuilt bank partition in 6,839 places (`make
+signoff-bank`: SIGNOFF OPEN, 28 checks pass, drc open), its service-class
+ECO in 7,027 (SIGNOFF OPEN, 29 pass), and the top's GDS, which holds the
+eight banks, in 21,518 places as sign-off counts them (the bank cell's counted once) (`signoff/pending`,
+`runs/sbs_bank_route.rst`, section *Metal spacing at short edges*). No
+gap lies under a layer's smallest spacing, except one on the top. Two RTL
+changes after the freeze (commits 622897d and c09d7d5, see RTL freeze)
+change the top level, which was laid out again at commit 37ac27e, given a
+threshold swap on its output paths at commit 06ce861 and a route repair
+stage at commit e45aaf8, and rebuilt from synthesis at commit b644072
+(`runs/sbs_route.rst`, section *Route repair and metal spacing at short
+edges*). On that database `make signoff-top` gives SIGNOFF OPEN (27 checks pass; routing, drc and levels open, levels
+because the bank's own sign-off is open): routing
+stays open on one spot on M3 at 4.47, 37.78 um, where `net17710` ends
+14 nm from a VSS via pad (the route repair put it back on the same spot),
+and the spot is also the one gap under 18 nm that the own floor deck finds
+(`own/metal_spacing`, M3.S.1); LVS passes, setup +1.9 ps at SS, hold
++3.3 ps at FF. Flat timing passes in both modes (setup +9.0 ps at SS,
+hold +5.2 ps at FF), the port registers on `clk` lie within 15.6 ps of
+their mean at SS and 12.2 ps at FF (`make targets`), and scan shift and
+the four-state check pass. The top's
 service-class ECO has not been laid out on this layout; its patch script
 passes its preview on the synthesized netlist of commit c09d7d5 (119
-cells added). The bank partition is
+cells added), and the repair step that stopped `make signoff` on a name
+already taken (commit 2573ca3) has not been run to its end since. The bank partition is
 unchanged by both changes; its flow,
 rebuilt from synthesis on a new machine, gives the recorded cell count
-(21,238), SLVT share (19.8%) and starting utilization (51.8%), and its
-sign-off and that of its service-class ECO pass there. Before the repairs, one `make signoff` from a fresh
+(21,238), SLVT share (19.8%) and starting utilization (51.8%), and every
+sign-off check but drc passes on it and on its service-class ECO. The
+figures below that name SIGNOFF PASS come from runs before the own decks.
+Before the repairs, one `make signoff` from a fresh
 clone of commit 007908e gave SIGNOFF PASS on `sbs_bank` (28 checks) and on
 `sbs` (29 checks, setup +5.4 ps at SS, hold +5.9 ps at FF), and the
 targets, flat timing, scan shift and four-state steps passed
@@ -53,8 +69,8 @@ signs a design off.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 941 ps | bank sign-off: +14.4 ps; bank service-class ECO sign-off: +12.1 ps; top sign-off (SIGNOFF PASS) on the flow's final database of commit 1326069: +5.4 ps; flat: +5.1 ps; layout of commit 37ac27e with the output swap of commit 06ce861: top sign-off +1.9 ps, flat +9.0 ps | bank: commit 2ecc1f7, `runs/sbs_bank_route.rst` and `runs/eco_bank.rst`; top and flat: final database of commit 1326069, `runs/sbs_route.rst` and `runs/flat_timing.rst`; earlier runs in `runs/runs.rst` |
-| hold at SS and FF | met | bank sign-off: +10.2 ps at FF; bank service-class ECO sign-off: +0.6 ps at FF; top sign-off (SIGNOFF PASS) on the flow's final database of commit 1326069: +5.9 ps, met at SS, TT and FF in both modes; flat: +5.0 ps at FF (shift), +5.6 ps at FF (func); layout of commit 37ac27e with the output swap of commit 06ce861: top sign-off +3.3 ps at FF, flat +5.2 ps at FF in both modes | as above; commit 06ce861: `runs/sbs_route.rst` |
+| core clock at SS (0.63 V, 100 C) | 941 ps | bank sign-off: +14.4 ps; bank service-class ECO sign-off: +12.1 ps; top sign-off (SIGNOFF PASS) on the flow's final database of commit 1326069: +5.4 ps; flat: +5.1 ps; layout of commit 37ac27e with the output swap of commit 06ce861, and its rebuild at commit b644072: top sign-off +1.9 ps, flat +9.0 ps | bank: commit 2ecc1f7, `runs/sbs_bank_route.rst` and `runs/eco_bank.rst`; top and flat: final database of commit 1326069, `runs/sbs_route.rst` and `runs/flat_timing.rst`; earlier runs in `runs/runs.rst` |
+| hold at SS and FF | met | bank sign-off: +10.2 ps at FF; bank service-class ECO sign-off: +0.6 ps at FF; top sign-off (SIGNOFF PASS) on the flow's final database of commit 1326069: +5.9 ps, met at SS, TT and FF in both modes; flat: +5.0 ps at FF (shift), +5.6 ps at FF (func); layout of commit 37ac27e with the output swap of commit 06ce861, and its rebuild at commit b644072: top sign-off +3.3 ps at FF, flat +5.2 ps at FF in both modes | as above; commit 06ce861: `runs/sbs_route.rst` |
 | throughput | 1000 cells per 1000 cycles | 1000 | bench run `workload`, commit 08174e8 |
 | idle-link latency | at most 28 cycles | 24 (10 at best) | bench run `latency`, commit 08174e8 |
 | drops behind an obeying upstream | none | none, peak occupancy 244 of 256 | bench run `hotspot`, commit 08174e8 |
@@ -67,7 +83,7 @@ signs a design off.
 | port registers of the top on `clk` | within 30 ps of their mean arrival | 15.6 ps at SS (489.1 to 518.2 ps, mean 502.7 ps), 12.2 ps at FF, on the layout of commit 37ac27e | `runs/targets.rst`, `make targets-top` at commits 37ac27e and 06ce861 |
 | first global route of the top | no overflow | no overflow, strips at most 40.4% used | `runs/sbs_place.rst` |
 | static IR drop | 1.0% partition, 2.0% top | bank 0.78%; top, sign-off (SIGNOFF PASS) on the flow's final database of commit 1326069: 1.945% (VDD), 1.907% (VSS), fed over its M9 pins (estimates: 2.5 mW per SRAM, typical-only SRAM model) | bank: `make signoff` at commit 937661f; top: `runs/sbs_route.rst` |
-| DRC and LVS | clean | bank clean in its sign-off run; top, flow's final database of commit 1326069 (SIGNOFF PASS): routing 0 violations, LVS clean, DRC clean on the deck's 207 of 1,035 windows; layout of commit 37ac27e: LVS and DRC pass, routing **open** on one spot on M3 (3 markers) | bank: commit 2ecc1f7; top: `runs/sbs_route.rst` |
+| DRC and LVS | clean | with the own metal spacing decks (commit b644072): bank **open**, 6,839 gaps under the M1 and M3 spacings at short edges, at via landing pads, LVS clean; top rebuilt at commit b644072: LVS clean, DRC **open** (the bank's gaps, 14,809 in the top's own wiring, and one 14 nm gap on M3 at 4.47, 37.78 um), routing **open** on that spot (3 markers). Before the own decks: bank clean; top, flow's final database of commit 1326069 (SIGNOFF PASS): routing 0 violations, LVS clean, DRC clean on the deck's 207 of 1,035 windows | bank: `runs/sbs_bank_route.rst`; top: `runs/sbs_route.rst` |
 
 ## RTL freeze
 
@@ -204,11 +220,27 @@ yet.
   stage gives the input paths under 20 ps of hold a delay cell, and the
   output swap stage gives the output paths under 20 ps of setup SLVT
   cells; both margins are set from that one layout.
-- On the layout of commit 37ac27e the ECO stage's second route attempt
-  left one spot on M3 where `net17710` stands too close to `VSS`
-  (sign-off's routing check; LVS and DRC pass); on the layout of commit
-  622897d it left two shorts to a supply. The stage's route ends after the
-  router's iteration 1 (below), which does not clear such markers.
+- On the layout of commit 37ac27e, and on its rebuild at commit b644072,
+  the ECO stage's second route attempt left one spot on M3 at 4.47,
+  37.78 um where `net17710` ends 14 nm below the M3 pad of a VSS via stack
+  (sign-off's routing check, and the own floor deck's M3.S.1; LVS passes);
+  on the layout of commit 622897d it left two shorts to a supply. The
+  route repair stage (commit e45aaf8) routed `net17710` again and the
+  router took the same access to the flop's pin, under the stack. An M3
+  obstruction over the stack's pad ahead of that reroute has not been
+  tried.
+- Both levels break the design rule manual's M1 and M3 spacings at short
+  edges (25 nm tip to side, 31 nm tip to tip) at via landing pads: the
+  router's via1 pads beside cells' M1, and the 34 nm ends of the power
+  grid's M3 via pads beside signal wires (`signoff/pending`, rows
+  `sbs_bank:drc`, `sbs_bank_eco:drc` and `sbs:drc`). The router works to
+  the kit's technology LEF, which holds these gaps to 18 nm. A run-time
+  copy of that LEF with the manual's line-end rules, and via pads kept
+  inside the cells' pins, have not been tried; the whole design would be
+  routed again.
+- The own decks do not measure the corner-to-corner spacings, nor the
+  tip-to-tip spacings of M4 to M9 (those are left to the kit's deck, which
+  reads a sample of windows on a large die).
 - The port registers' clock is held by two steps: the tree step balances
   their leaves at SS on placement estimates, and the ECO stage trims them
   on the extracted route (114 buffers on this layout), since the routed
@@ -221,6 +253,11 @@ yet.
   added, every sink matching on 4,096 vectors); the top's service-class
   ECO on the layout of commit 37ac27e is still to be run, with its
   sign-off, flat timing, scan shift and four-state runs.
+- `make signoff` stopped at the top's ECO repair (`eco-layout-top`) on a
+  cell name that the frozen top's ECO stage had already given. Commit
+  2573ca3 names new cells past those in the database; the naming was
+  tried in an OpenROAD session on a database holding such names, but the
+  ECO repair and the whole `make signoff` have not been run since.
 
 - The top's ECO stage ends its route after the router's
   iteration 1, because the router reads the routed top back with about
