@@ -218,15 +218,20 @@ top_output_swap := OUTPUT_SETUP_MARGIN=20 HOLD_MARGIN=5 SPEF=$(PNR)/sbs/13_eco.s
 # ECO stage does (route_repair_top.tcl).
 top_route_repair := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 END_ITERATION=1 ROUTE_ATTEMPTS=3 \
   LEFT_NETS=$(PNR)/sbs/reports/eco_left_nets.txt RESTART_NETS=$(PNR)/sbs/reports/route_repair_restart_nets.txt
+# The route edit takes out and puts in the wire pieces that EDITS lists, at
+# spots that keep a violation through every route attempt, and checks each
+# window with the router's checker (route_edit_top.tcl).
+top_route_edit := EDITS=flow/route_edits_top.txt
 top_finish := RCX_RULES=$(RCX_RULES) DEF=$(PNR)/sbs/final.def NETLIST=$(PNR)/sbs/final.v
 
-.PHONY: cts-top route-top eco-top output-swap-top route-repair-top final-top gds-top
+.PHONY: cts-top route-top eco-top output-swap-top route-repair-top route-edit-top final-top gds-top
 
 cts-top: $(PNR)/sbs/10_cts.odb
 route-top: $(PNR)/sbs/12_detail_route.odb
 eco-top: $(PNR)/sbs/13_eco.odb
 output-swap-top: $(PNR)/sbs/14_output_swap.odb
 route-repair-top: $(PNR)/sbs/15_route_repair.odb
+route-edit-top: $(PNR)/sbs/16_route_edit.odb
 final-top: $(PNR)/sbs/final.odb
 gds-top: $(PNR)/sbs/sbs.gds
 
@@ -262,7 +267,8 @@ $(PNR)/sbs/13_eco.spef: $(PNR)/sbs/13_eco_spef.sum
 
 $(eval $(call route_stage,sbs,14_output_swap,13_eco,flow/output_swap_top.tcl,$(top_output_swap),$(TOP_FAST_VIEW) $(PNR)/sbs/13_eco.spef))
 $(eval $(call route_stage,sbs,15_route_repair,14_output_swap,flow/route_repair_top.tcl,$(top_route_repair),$(PNR)/sbs/reports/eco_left_nets.txt flow/eco_restart.tcl scripts/eco_attempts.sh))
-$(eval $(call route_stage,sbs,final,15_route_repair,flow/finish.tcl,$(top_finish),$(TOP_FAST_VIEW) $(PNR)/sbs/reports/eco_drc.rpt))
+$(eval $(call route_stage,sbs,16_route_edit,15_route_repair,flow/route_edit_top.tcl,$(top_route_edit),flow/route_edits_top.txt))
+$(eval $(call route_stage,sbs,final,16_route_edit,flow/finish.tcl,$(top_finish),$(TOP_FAST_VIEW) $(PNR)/sbs/reports/eco_drc.rpt))
 $(PNR)/sbs/reports/eco_drc.rpt: $(PNR)/sbs/13_eco.odb
 	@test -f $@
 	@echo "pnr: sbs ECO route violations $$(grep -c 'violation type' $@)"
