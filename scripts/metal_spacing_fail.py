@@ -1,10 +1,12 @@
 """Show that the own metal spacing decks fail on each gap they are for.
 
-Draws one small layout a case, on M3 (layer 30/0) or M4 (40/0): gaps
-under each of the five M3 spacings of the ASAP7 design rule manual
-(table 3.12.1: side to side, tip to side, and the three tip-to-tip
-spacings), a gap under M4's smallest spacing, and the same figures drawn
-at their limits. Both decks run on every layout: the spacing floor
+Draws one small layout a case, on M3 (layer 30/0), M4 (40/0) or M8
+(80/0): gaps under each of the five M3 spacings of the ASAP7 design rule
+manual (table 3.12.1: side to side, tip to side, and the three tip-to-tip
+spacings) and under its corner-to-corner spacing, a gap under M4's
+smallest spacing, two M4 line ends too close on one track and on adjacent
+tracks (table 3.14.1), two long M8 straps too close (table 3.18.1), and
+the same figures drawn at their limits, with line ends two tracks apart. Both decks run on every layout: the spacing floor
 (signoff/metal_spacing.drc) and the spacings at short edges
 (signoff/short_edge_spacing.drc). Each must report exactly the rules that
 the case names for it, and nothing on the good layouts. Exits 0 only then.
@@ -37,6 +39,28 @@ def tip_to_tip(first, second, gap):
     return [(0, 0, first, LONG), (0, LONG + gap, second, 2 * LONG + gap)]
 
 
+def rows(gap):
+    """Two long horizontal 24 nm wires, one above the other (M4 routes
+    along x)."""
+    return [(0, 0, LONG, 24), (0, 24 + gap, LONG, 48 + gap)]
+
+
+def corner(gap):
+    """Two wires whose nearest corners lie gap nm apart in x and in y."""
+    return [(0, 0, 18, LONG), (18 + gap, LONG + gap, 36 + gap, 2 * LONG + gap)]
+
+
+def line_ends(tracks, gap):
+    """Two horizontal 24 nm M4 wires on a 48 nm track pitch, tracks apart,
+    the second starting gap nm after the first ends."""
+    return [(0, 0, LONG, 24), (LONG + gap, 48 * tracks, 2 * LONG + gap, 48 * tracks + 24)]
+
+
+def straps(gap):
+    """Two 1.6 um M8 straps side by side."""
+    return [(0, 0, 1600, 5000), (1600 + gap, 0, 3200 + gap, 5000)]
+
+
 # name, layer, boxes, rules expected from the floor deck and from the
 # short-edge deck (empty: no marker at all)
 CASES = [
@@ -51,8 +75,17 @@ CASES = [
     ("m3_tip_tip_18_18_31nm", 30, tip_to_tip(18, 18, 31), set(), set()),
     ("m3_tip_tip_30_18_28nm", 30, tip_to_tip(30, 18, 28), set(), {"M3.S.5"}),
     ("m3_tip_tip_30_18_31nm", 30, tip_to_tip(30, 18, 31), set(), set()),
-    ("m4_side_20nm", 40, side_to_side(20), {"M4.S.1"}, set()),
-    ("m4_side_24nm", 40, side_to_side(24), set(), set()),
+    ("m4_side_20nm", 40, rows(20), {"M4.S.1"}, set()),
+    ("m4_side_24nm", 40, rows(24), set(), set()),
+    ("m3_corner_14nm", 30, corner(14), {"M3.S.6"}, set()),
+    ("m3_corner_15nm", 30, corner(15), set(), set()),
+    ("m4_tip_tip_30nm", 40, line_ends(0, 30), set(), {"M4.S.2"}),
+    ("m4_tip_tip_40nm", 40, line_ends(0, 40), set(), set()),
+    ("m4_adjacent_tips_30nm", 40, line_ends(1, 30), set(), {"M4.S.3"}),
+    ("m4_adjacent_tips_40nm", 40, line_ends(1, 40), set(), set()),
+    ("m4_tracks_apart_tips_30nm", 40, line_ends(2, 30), set(), set()),
+    ("m8_straps_500nm", 80, straps(500), set(), {"M8.S.8"}),
+    ("m8_straps_1000nm", 80, straps(1000), set(), set()),
 ]
 
 

@@ -13,10 +13,10 @@
 # (M1.S.1), 24 nm on M4 and M5 (M4.S.1), 32 nm on M6 and M7 (M6.S.1) and
 # 40 nm on M8 and M9 (M8.S.1), on the whole layout. A gap under the floor
 # breaks the manual whichever rule its edges fall under. Gaps are measured
-# in projection (facing edges only), so that corners are left to the
-# corner-to-corner rules. The larger spacings at short edges on M1 to M3
-# are measured by signoff/short_edge_spacing.drc; those of M4 to M9 (tip to
-# tip, M4.S.2 to M4.S.5 and alike) are left to the kit's deck.
+# in projection (facing edges only). Corners that face each other with no
+# edge overlap are held to the manual's corner-to-corner spacing, 20 nm on
+# M1 to M3 (M1.S.6, M2.S.6, M3.S.6); M4 to M9 have no such rule. The larger
+# spacings at short edges are measured by signoff/short_edge_spacing.drc.
 #
 # Run by sign-off as an own deck ([decks] own), and on its own:
 #   klayout -b -r signoff/metal_spacing.drc -rd input=GDS -rd top_cell=CELL -rd report=FILE.lyrdb
@@ -31,4 +31,9 @@ threads(($threads || 4).to_i)
  ["M6", 60, 32], ["M7", 70, 32], ["M8", 80, 40], ["M9", 90, 40]].each do |name, layer, gap|
   input(layer, 0).space(gap.nm, projection).output("#{name}.S.1",
     "#{name}: two facing edges closer than #{gap} nm, whatever their lengths")
+end
+
+[["M1", 19], ["M2", 20], ["M3", 30]].each do |name, layer|
+  input(layer, 0).space(20.nm, euclidian, projecting < 1.dbu).output("#{name}.S.6",
+    "#{name}.S.6: two corners closer than 20 nm, with no edge overlap")
 end

@@ -12,10 +12,11 @@ odb = "build/eco/pnr/sbs/final.odb"
 gds = "build/eco/pnr/sbs/sbs.gds"
 
 # The kit's deck misses metal gaps at short edges (the decks' headers say
-# which), so every metal gap is also held to the layer's smallest spacing
-# (metal_spacing), and M1 to M3 gaps at edges of 36 nm or less to the
-# design rule manual's spacings for them (short_edge_spacing), on the
-# whole layout
+# which) and reads a sample of windows on a large die, so every metal gap
+# is also held to the layer's smallest spacing and M1 to M3 corners to
+# their corner-to-corner spacing (metal_spacing), and gaps at short edges
+# and line ends on M1 to M9 to the design rule manual's spacings for them
+# (short_edge_spacing), on the whole layout
 [decks]
 own = ["signoff/metal_spacing.drc", "signoff/short_edge_spacing.drc"]
 
