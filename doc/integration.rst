@@ -26,21 +26,30 @@ signed off: on the final database of commit 06ce861 its sign-off passes
 slack (setup +1.9 ps at SS, hold +3.3 ps at FF), LVS, DRC and electrical
 and leaves one routing spot open, and flat timing, scan shift and the
 four-state check pass (routing record of the top, section *Layout of
-commit 37ac27e*). The top's service-class ECO has not been laid out on
-that layout yet. `Open figures`_ lists the older
+commit 37ac27e*). Its rebuild at commit b644072 with the route edit of
+commit 58a2a99 passes routing too (0 violations), with the same slack,
+LVS and flat timing (routing record of the top, section *Route edit and
+the own decks' new rules*). The top's service-class ECO on that layout
+meets setup and hold but leaves 136 routing markers, 22 shorts in LVS,
+and a hold miss of 4.3 ps at FF in flat timing (ECO record of the top,
+section *ECO on the layout rebuilt at commit b644072*). `Open figures`_ lists the older
 figures that the rest of this document still gives.
 
 The element does not meet the ASAP7 design rule manual's M1 to M3
 spacings at short edges (section 3.12, table 3.12.1: 25 nm tip to side,
-27 and 31 nm tip to tip), which the kit's DRC deck does not measure. The
-project's own deck (``signoff/short_edge_spacing.drc``) finds them at via
-landing pads: 6,839 in each bank partition (sign-off's count) and 14,809
-edge pairs in the top's own wiring, on the layout rebuilt at commit b644072 (routing record of the
-bank, section *Metal spacing at short edges*; routing record of the top,
-section *Route repair and metal spacing at short edges*). A chip-level
-DRC that measures these rules will report them. The same layout keeps one
-gap of 14 nm on M3 at 4.47, 37.78 um, between ``net17710`` and a VSS via
-pad, under the 18 nm that the manual allows on M3 anywhere.
+27 and 31 nm tip to tip), its M1 corner-to-corner spacing (20 nm), or its
+M4 spacing between line ends on adjacent tracks (table 3.14.1, 40 nm),
+none of which the kit's DRC deck measures on the whole layout. The
+project's own decks (``signoff/metal_spacing.drc`` and
+``signoff/short_edge_spacing.drc``) find them at via landing pads: in
+each bank partition 6,848 at short edges and line ends and 5,592 corners
+at 19.3 to 19.7 nm (sign-off's counts), and in the top's own wiring
+14,808 edge pairs at short edges, 2,638 corners and 15 line ends, on the
+layout rebuilt at commit b644072 with the route edit of commit 58a2a99
+(routing record of the bank, section *Metal spacing at short edges*;
+routing record of the top, section *Route edit and the own decks' new
+rules*). A chip-level DRC that measures these rules will report them. No
+gap lies under a layer's smallest spacing.
 
 Unless a figure names another source, it comes from ``make signoff`` at
 commit 937661f, described in the run record *Whole sign-off from a clean

@@ -457,3 +457,14 @@ of them 18 nm), M1.S.4 1,603 (1,725 edge pairs at 19 to 25 nm), M1.S.5 605
 (18 to 30 nm) and M3.S.2 960 (all 21 nm). The pending row
 ``sbs_bank_eco:drc`` lists the miss. Every other check, setup +12.1 ps at
 SS and hold +0.6 ps at FF among them, is as before.
+
+``make signoff`` at commit 58a2a99 ran ``signoff-eco-bank`` on the same
+layout with the decks of commit 9b9d412, which add M1 to M3 corners, M4
+to M7 line ends and M8 and M9 spacings by edge length (the bank's routing
+record, section *Metal spacing at short edges*), in 11 minutes:
+``SIGNOFF OPEN sbs_bank_eco (not signed off): 29 passed; open: drc``, with
+the same figures (setup +12.1 ps at SS, hold +0.6 ps at FF, power
+22.089 mW, estimate). Besides the four rules above, with the same counts,
+``own/metal_spacing`` fails on 5,336 M1.S.6 corners under 20 nm (19.3 nm,
+5,324, or 19.7 nm, 12) and ``own/short_edge_spacing`` on 10 M4.S.3 line
+ends on adjacent tracks (15 or 21 nm along x), as on the bank.

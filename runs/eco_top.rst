@@ -266,3 +266,66 @@ Next placement, not yet run
 that the patch spreads into the free sites around the merge's cluster. The
 change reruns the top's ECO from its placement step; no run of it has
 been made, and the figures above are those of the unpadded placement.
+
+ECO on the layout rebuilt at commit b644072
+--------------------------------------------
+
+``make signoff`` started at commit 58a2a99 ran the top's ECO
+(``eco-layout-top``, 2 hours 38 minutes) on the frozen top's final
+database with the route edit of that commit, beside the frozen top's
+sign-off. This is the first run of the ECO repair (``3_repair``) since
+commit 2573ca3 gave new cells the first free names: it ran to its end,
+and so did the whole ECO layout, with the padded placement of the patch
+(``ECO_PLACE_PADDING=4``):
+
+* Patch (``1_patch``, 2 minutes): 115 cells and 127 nets added, 4 spares
+  taken, 549 pins connected, 0 cells removed, 23 repeaters ahead of the
+  new flops; 138 cells legalized with 4 free sites on each side; setup
+  +16.5 ps at SS on the global routes.
+* Detailed route (``2_route``, 44 minutes, to the router's iteration 1):
+  1,348 router markers in all.
+* Repair on the extracted route (``3_repair``, 75 minutes, two attempts:
+  the first stopped on a pin without an access point and listed 60 nets
+  for the second): setup -118.2 ps at SS before it; the port registers'
+  clocks within 15.5 ps of their mean before the trim, 65 trim buffers,
+  15.1 ps after (new nets unextracted); 2 input paths given an HB2xp67
+  for flat hold; 142 cells new or resized; the route left violations on
+  254 nets, most of them clock nets (1,160 router markers).
+* Route repair (``4_route_repair``, 34 minutes): 252 nets routed again,
+  307 violations left on them (558 router markers in all).
+* Final views, with the frozen top's figures beside them:
+
+  .. code-block:: text
+
+     figure           frozen  eco
+     cell_area_um2    6281.0  6307.2
+     cells            35969   36202
+     hold_buffers     1357    1376
+     hold_wns_ff_ps   1.8     4.7
+     hold_wns_ss_ps   12.7    10.8
+     setup_wns_ss_ps  2.0     5.5
+
+The run was paused for 17 minutes (22:09 to 22:26 UTC) once the ECO's
+layout had ended, before its sign-off and flat timing steps began, while
+``signoff run signoff/sbs_eco.toml --only routing,lvs,slack`` and ``make
+eco-flat-timing`` read the new database so that the pending rows could be
+written for it:
+
+* slack passes (setup +5.5 ps at SS, hold +4.7 ps at FF); the row
+  ``sbs_eco:slack`` was taken out.
+* routing is open on 136 markers, 40 of them shorts, on nets that the
+  repair's route and the route repair routed again in the router's single
+  iteration: 27 in the merge's cluster at (400 to 450, 100 to 150) um, 43
+  around the route table's clock gates at (100 to 150, 200 to 250) um, 49
+  among the west ingress clock gates (x under 50 um) and 17 elsewhere.
+  The unpadded ECO of commit 007908e left 65, all around the merge.
+* LVS is open on 22 shorts of that route (VDD and VSS to clock gates'
+  nets, patch nets into ``u_merge.merge_priority``).
+* Flat timing misses hold by 4.3 ps at FF in func mode and 6.4 ps in
+  shift mode on four input paths, into ``fill[10]`` (from
+  ``egress_fill[10]``), ``fill[9]`` and ingress 7's ``in_valid`` and
+  ``in_valid_copy``; setup is met (+5.5 ps at SS).
+
+Open: the ECO's route, whose single iteration after the repair and the
+route repair leaves shorts on clock nets across the die; the input hold
+in flat timing.

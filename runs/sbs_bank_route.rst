@@ -541,3 +541,31 @@ under 18.25 nm wide), and M2 and M3 an end-of-line spacing of 18 nm at
 line ends under 25 nm wide, with 31 nm end to end. The pending row ``sbs_bank:drc`` lists the miss. A run-time copy of
 the technology LEF with the manual's 36 nm line-end width, and via pads
 kept inside the cells' pins, have not been tried.
+
+Commit 9b9d412 widens both decks: M1 to M3 corners to 20 nm (M1.S.6 and
+alike), M4 to M7 line ends to 40 nm along the routing direction and on
+adjacent tracks (S.2 to S.4), and M8 and M9 to the spacings by edge
+length of table 3.18.1. ``signoff run signoff/sbs_bank.toml --only drc``
+on the same layout with the new decks (1 job on CPU 14, 1,155 s):
+
+.. code-block:: text
+
+   OPEN  drc          5 of 11 items passed, 1155 s
+         fail own/metal_spacing/M1.S.6: 5592 ...
+         fail own/short_edge_spacing/M1.S.2: 3751 ...
+         fail own/short_edge_spacing/M1.S.4: 1582 ...
+         fail own/short_edge_spacing/M1.S.5: 618 ...
+         fail own/short_edge_spacing/M3.S.2: 888 ...
+         fail own/short_edge_spacing/M4.S.3: 9 ...
+   SIGNOFF PARTIAL sbs_bank (not signed off): 0 passed; open: drc; ...
+
+The corners stand 19.3 nm apart (5,588) or 19.7 nm (4), and each marker
+of a sample of 200 lies between the router's via1 pad and a cell's M1.
+The 9 M4.S.3 markers are the ends of signal wires' VIA34 pads 42 nm
+beside the ends of power-grid VIA45 pads on M4, 15 nm (5) or 21 nm (4)
+apart along x, as at (22.90, 37.56) um; no wire fits between them. The
+technology LEF holds M1 corners to 18 nm (its corner spacing), and its M4
+end-of-line spacing and keep-out reach 40 and 24.25 nm beside a line end,
+short of 42 nm. Nothing is found on M2 and M3 corners, M5 and M6.
+The whole ``make signoff-bank`` of ``make signoff`` at commit 58a2a99 ran
+before the new rules, with the figures above (SIGNOFF OPEN, 28 passed).

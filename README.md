@@ -10,37 +10,43 @@ design is one top level (`sbs`) and eight placements of one hardened bank
 partition (`sbs_bank`), each bank with two `fakeregfile_128x64` SRAMs and
 eight oldest-first selection trees.
 
-![Routed top level rebuilt at commit b644072 (the flow's final database, after the output swap and the route repair): eight partitions in two rows, link logic in the west and east regions](runs/sbs_route.png)
+![Routed top level rebuilt at commit b644072 (the flow's final database, after the output swap, the route repair and the route edit of commit 58a2a99): eight partitions in two rows, link logic in the west and east regions](runs/sbs_route.png)
 
 The design at the current commit is **not signed off**. Sign-off runs two
 own metal spacing decks on the whole GDS of each level, since the kit's
-deck misses gaps at short edges (see Using the repository). Both levels
-break the design rule manual's M1 and M3 spacings at short edges at via
-landing pads: the rebuilt bank partition in 6,839 places (`make
-signoff-bank`: SIGNOFF OPEN, 28 checks pass, drc open), its service-class
-ECO in 7,027 (SIGNOFF OPEN, 29 pass), and the top's GDS, which holds the
-eight banks, in 21,518 places as sign-off counts them (the bank cell's counted once) (`signoff/pending`,
-`runs/sbs_bank_route.rst`, section *Metal spacing at short edges*). No
-gap lies under a layer's smallest spacing, except one on the top. Two RTL
-changes after the freeze (commits 622897d and c09d7d5, see RTL freeze)
-change the top level, which was laid out again at commit 37ac27e, given a
-threshold swap on its output paths at commit 06ce861 and a route repair
-stage at commit e45aaf8, and rebuilt from synthesis at commit b644072
-(`runs/sbs_route.rst`, section *Route repair and metal spacing at short
-edges*). On that database `make signoff-top` gives SIGNOFF OPEN (27 checks pass; routing, drc and levels open, levels
-because the bank's own sign-off is open): routing
-stays open on one spot on M3 at 4.47, 37.78 um, where `net17710` ends
-14 nm from a VSS via pad (the route repair put it back on the same spot),
-and the spot is also the one gap under 18 nm that the own floor deck finds
-(`own/metal_spacing`, M3.S.1); LVS passes, setup +1.9 ps at SS, hold
-+3.3 ps at FF. Flat timing passes in both modes (setup +9.0 ps at SS,
-hold +5.2 ps at FF), the port registers on `clk` lie within 15.6 ps of
-their mean at SS and 12.2 ps at FF (`make targets`), and scan shift and
-the four-state check pass. The top's
-service-class ECO has not been laid out on this layout; its patch script
-passes its preview on the synthesized netlist of commit c09d7d5 (119
-cells added), and the repair step that stopped `make signoff` on a name
-already taken (commit 2573ca3) has not been run to its end since. The bank partition is
+deck misses gaps at short edges and reads only a sample of windows on a
+large die (see Using the repository). Both levels break the design rule
+manual's M1 and M3 spacings at short edges, its M1 corner-to-corner
+spacing and its M4 spacing between line ends on adjacent tracks, at via
+landing pads: the bank partition in 12,440 places (6,848 at short edges
+and line ends, 5,592 corners; `signoff run --only drc` with the decks of
+commit 9b9d412: drc open), its service-class ECO in 12,373 (SIGNOFF OPEN,
+29 checks pass, drc open), and the top's GDS, which holds the eight
+banks, in 29,771 places as sign-off counts them, the bank cell's counted
+once (`signoff/pending`, `runs/sbs_bank_route.rst`, section *Metal
+spacing at short edges*). No gap lies under a layer's smallest spacing.
+Two RTL changes after the freeze (commits 622897d and c09d7d5, see RTL
+freeze) change the top level, which was laid out again at commit 37ac27e,
+given a threshold swap on its output paths at commit 06ce861 and a route
+repair stage at commit e45aaf8, rebuilt from synthesis at commit b644072,
+and given a route edit stage at commit 58a2a99 that moves the access to
+one scan flop's pin off a VSS via pad, where every route attempt had left
+`net17710` 14 nm from it (`runs/sbs_route.rst`, section *Route edit and
+the own decks' new rules*). On that database one `make signoff` (started
+at commit 58a2a99, `runs/make_signoff.rst`) gives the top SIGNOFF OPEN:
+28 checks pass, among them routing (0 violations), LVS, slack (setup
++1.9 ps at SS, hold +3.3 ps at FF) and IR drop; drc is open on the gaps
+above and levels because the bank's own sign-off is open. Flat timing
+passes in both modes (setup +9.0 ps at SS, hold +5.2 ps at FF), the port
+registers on `clk` lie within 15.6 ps of their mean at SS and 12.2 ps at
+FF (`make targets`), and scan shift and the four-state check pass. The
+same run laid out the top's service-class ECO to its end, the repair
+step that had stopped `make signoff` on a name already taken (commit
+2573ca3) included: setup +5.5 ps at SS and hold +4.7 ps at FF in its own
+sign-off run, but its route leaves 136 markers with 40 shorts (LVS open
+on 22) and flat timing misses hold by 4.3 ps at FF on four input paths
+(`runs/eco_top.rst`, section *ECO on the layout rebuilt at commit
+b644072*). The bank partition is
 unchanged by both changes; its flow,
 rebuilt from synthesis on a new machine, gives the recorded cell count
 (21,238), SLVT share (19.8%) and starting utilization (51.8%), and every
@@ -69,8 +75,8 @@ signs a design off.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 941 ps | bank sign-off: +14.4 ps; bank service-class ECO sign-off: +12.1 ps; top sign-off (SIGNOFF PASS) on the flow's final database of commit 1326069: +5.4 ps; flat: +5.1 ps; layout of commit 37ac27e with the output swap of commit 06ce861, and its rebuild at commit b644072: top sign-off +1.9 ps, flat +9.0 ps | bank: commit 2ecc1f7, `runs/sbs_bank_route.rst` and `runs/eco_bank.rst`; top and flat: final database of commit 1326069, `runs/sbs_route.rst` and `runs/flat_timing.rst`; earlier runs in `runs/runs.rst` |
-| hold at SS and FF | met | bank sign-off: +10.2 ps at FF; bank service-class ECO sign-off: +0.6 ps at FF; top sign-off (SIGNOFF PASS) on the flow's final database of commit 1326069: +5.9 ps, met at SS, TT and FF in both modes; flat: +5.0 ps at FF (shift), +5.6 ps at FF (func); layout of commit 37ac27e with the output swap of commit 06ce861, and its rebuild at commit b644072: top sign-off +3.3 ps at FF, flat +5.2 ps at FF in both modes | as above; commit 06ce861: `runs/sbs_route.rst` |
+| core clock at SS (0.63 V, 100 C) | 941 ps | bank sign-off: +14.4 ps; bank service-class ECO sign-off: +12.1 ps; top sign-off (SIGNOFF PASS) on the flow's final database of commit 1326069: +5.4 ps; flat: +5.1 ps; layout of commit 37ac27e with the output swap of commit 06ce861, its rebuild at commit b644072 and its route edit of commit 58a2a99: top sign-off +1.9 ps, flat +9.0 ps | bank: commit 2ecc1f7, `runs/sbs_bank_route.rst` and `runs/eco_bank.rst`; top and flat: final database of commit 1326069, `runs/sbs_route.rst` and `runs/flat_timing.rst`; earlier runs in `runs/runs.rst` |
+| hold at SS and FF | met | bank sign-off: +10.2 ps at FF; bank service-class ECO sign-off: +0.6 ps at FF; top sign-off (SIGNOFF PASS) on the flow's final database of commit 1326069: +5.9 ps, met at SS, TT and FF in both modes; flat: +5.0 ps at FF (shift), +5.6 ps at FF (func); layout of commit 37ac27e with the output swap of commit 06ce861, its rebuild at commit b644072 and its route edit of commit 58a2a99: top sign-off +3.3 ps at FF, flat +5.2 ps at FF in both modes | as above; commit 06ce861: `runs/sbs_route.rst` |
 | throughput | 1000 cells per 1000 cycles | 1000 | bench run `workload`, commit 08174e8 |
 | idle-link latency | at most 28 cycles | 24 (10 at best) | bench run `latency`, commit 08174e8 |
 | drops behind an obeying upstream | none | none, peak occupancy 244 of 256 | bench run `hotspot`, commit 08174e8 |
@@ -83,7 +89,7 @@ signs a design off.
 | port registers of the top on `clk` | within 30 ps of their mean arrival | 15.6 ps at SS (489.1 to 518.2 ps, mean 502.7 ps), 12.2 ps at FF, on the layout of commit 37ac27e | `runs/targets.rst`, `make targets-top` at commits 37ac27e and 06ce861 |
 | first global route of the top | no overflow | no overflow, strips at most 40.4% used | `runs/sbs_place.rst` |
 | static IR drop | 1.0% partition, 2.0% top | bank 0.78%; top, sign-off (SIGNOFF PASS) on the flow's final database of commit 1326069: 1.945% (VDD), 1.907% (VSS), fed over its M9 pins (estimates: 2.5 mW per SRAM, typical-only SRAM model) | bank: `make signoff` at commit 937661f; top: `runs/sbs_route.rst` |
-| DRC and LVS | clean | with the own metal spacing decks (commit b644072): bank **open**, 6,839 gaps under the M1 and M3 spacings at short edges, at via landing pads, LVS clean; top rebuilt at commit b644072: LVS clean, DRC **open** (the bank's gaps, 14,809 in the top's own wiring, and one 14 nm gap on M3 at 4.47, 37.78 um), routing **open** on that spot (3 markers). Before the own decks: bank clean; top, flow's final database of commit 1326069 (SIGNOFF PASS): routing 0 violations, LVS clean, DRC clean on the deck's 207 of 1,035 windows | bank: `runs/sbs_bank_route.rst`; top: `runs/sbs_route.rst` |
+| DRC and LVS | clean | with the own metal spacing decks of commit 9b9d412: bank **open**, 12,440 gaps under the M1 and M3 spacings at short edges, the M1 corner spacing and the M4 line-end spacing, at via landing pads, LVS clean; top rebuilt at commit b644072 with the route edit of commit 58a2a99: routing 0 violations, LVS clean, DRC **open** (29,771 markers, the bank cell's counted once; none under a layer's smallest spacing). Before the own decks: bank clean; top, flow's final database of commit 1326069 (SIGNOFF PASS): routing 0 violations, LVS clean, DRC clean on the deck's 207 of 1,035 windows | bank: `runs/sbs_bank_route.rst`; top: `runs/sbs_route.rst` |
 
 ## RTL freeze
 
@@ -115,20 +121,31 @@ that touches any edge shorter than 36 nm, and the tip-to-side rule (S.2,
 25 nm) drops one that touches any edge of 36 nm or more, so a gap between
 a line end and the side of a wire is measured by neither rule, however
 small. Its tip-to-tip rules drop markers that touch an edge of 36 nm or
-more (S.3) or of 24 nm or more (S.4 and S.5).
-The deck also reads only a sample of 10 um windows on a large die. So each
-sign-off configuration names an own deck, `signoff/metal_spacing.drc`,
-which sign-off runs on the whole GDS (item `own/metal_spacing` of its drc
-check). On M1 to M3 it measures the five spacings of the kit's design rule
-manual (section 3.12, table 3.12.1) on edges classed by their lengths:
-18 nm side to side, 25 nm tip to side, and 27 or 31 nm tip to tip. On M4 to
-M9 it holds every facing gap to the layer's smallest spacing (24 nm on M4
-and M5, 32 on M6 and M7, 40 on M8 and M9), and leaves those layers'
-tip-to-tip spacings and the corner-to-corner rules to the kit's deck.
-`make metal-spacing-fail` draws a gap under each M3 rule and under M4's
-smallest spacing, and the same figures at their limits, and passes only
-if the deck reports exactly each bad gap's rule and nothing on the good
-ones.
+more (S.3) or of 24 nm or more (S.4 and S.5), and its M8.S.2 drops those
+that touch an edge of 80 nm or more. The deck also reads only a sample of
+10 um windows on a large die. So each sign-off configuration names two own
+decks, which sign-off runs on the whole GDS (items `own/metal_spacing` and
+`own/short_edge_spacing` of its drc check), each measuring the kit's
+design rule manual as its tables word them:
+
+- `signoff/metal_spacing.drc` holds every facing gap to the layer's
+  smallest spacing (18 nm on M1 to M3, 24 on M4 and M5, 32 on M6 and M7,
+  40 on M8 and M9) and M1 to M3 corners to their corner-to-corner spacing
+  (20 nm, M1.S.6 and alike);
+- `signoff/short_edge_spacing.drc` measures, on M1 to M3, the spacings at
+  edges of 36 nm or less (section 3.12, table 3.12.1: 25 nm tip to side,
+  27 or 31 nm tip to tip); on M4 to M7, 40 nm between line ends along the
+  routing direction and between line ends on adjacent tracks (tables
+  3.14.1 and 3.16.1, S.2 to S.4); and on M8 and M9, the spacings by edge
+  length of table 3.18.1 (S.1 to S.8, 40 nm to 1 um).
+
+The minimum parallel run of M4 to M7 (S.5) and the via rules are left to
+the kit's deck. `make metal-spacing-fail` draws eleven bad gaps, each
+under one of these rules (M3 side to side, tip to side, the three tip to
+tip and corner to corner; M4 side to side, line ends on one track and on
+adjacent tracks; M8 straps), and eleven good ones at their limits, and
+passes only if each deck reports exactly each bad gap's rules and nothing
+on the good ones.
 
 Make `build/` a link to a folder with room for the databases, or let the
 first make create it.
@@ -145,7 +162,7 @@ first make create it.
 | `make targets` | SLVT share, utilization, channels, outline and clock latency of both levels, written to `runs/targets.rst` |
 | `make flat-timing` | flat timing of the assembled design in `sta`, func and shift at SS, TT and FF |
 | `make scan-shift-bank`, `make scan-shift-top`, `make four-state-bank`, `make four-state-top` | scan shift through every chain and the four-state reset check on the final netlists |
-| `make targets-fail`, `make flat-timing-fail`, `make netlist-sim-fail`, `make check-floorplan-fail`, `make signoff-step-fail`, `make metal-spacing-fail` | each own check run on a bad input, passing only if the check fails (`signoff-step-fail`: make signoff's step verdicts against listed and unlisted misses, a crash and a stale row; `metal-spacing-fail`: the own metal spacing deck on seven gaps under its rules and six at their limits) |
+| `make targets-fail`, `make flat-timing-fail`, `make netlist-sim-fail`, `make check-floorplan-fail`, `make signoff-step-fail`, `make metal-spacing-fail` | each own check run on a bad input, passing only if the check fails (`signoff-step-fail`: make signoff's step verdicts against listed and unlisted misses, a crash and a stale row; `metal-spacing-fail`: the two own metal spacing decks on eleven gaps under their rules and eleven at their limits) |
 | `make signoff` | the whole sign-off, taking hours: both levels rebuilt to GDS, the sign-off command on the bank (beside the top's layout) and then on the top, and the target, flat timing, scan shift and four-state scripts, then the service-class ECO of both levels with its sign-off runs and the same scripts on its assembly, with the summary in `build/signoff/summary.txt`. Up to `SIGNOFF_PARALLEL` (5) steps run at once, each on CPUs of its own; a step runs only when the steps it needs passed, the others go on after a failure, and a failed or skipped step (not an OPEN verdict) fails the target at the end. A miss of the project's own checks is OPEN when `signoff/pending` lists it under the step's name (`flat_timing` for flat-timing), and a step that passes while still listed fails |
 | `make signoff-bank`, `make signoff-top` | one level's sign-off run, with reports in `build/signoff/sbs_bank` or `build/signoff/sbs` |
 | `make abstract-routed-top`, `make budgets-bank` | the top's LEF, Liberty at SS, TT and FF (one OpenROAD session a corner) and port budgets, and the bank's port budgets, from the routed databases; `make signoff` writes both last |
@@ -220,27 +237,32 @@ yet.
   stage gives the input paths under 20 ps of hold a delay cell, and the
   output swap stage gives the output paths under 20 ps of setup SLVT
   cells; both margins are set from that one layout.
-- On the layout of commit 37ac27e, and on its rebuild at commit b644072,
-  the ECO stage's second route attempt left one spot on M3 at 4.47,
-  37.78 um where `net17710` ends 14 nm below the M3 pad of a VSS via stack
-  (sign-off's routing check, and the own floor deck's M3.S.1; LVS passes);
-  on the layout of commit 622897d it left two shorts to a supply. The
-  route repair stage (commit e45aaf8) routed `net17710` again and the
-  router took the same access to the flop's pin, under the stack. An M3
-  obstruction over the stack's pad ahead of that reroute has not been
-  tried.
+- The route edit stage (`flow/route_edit_top.tcl`, commit 58a2a99) holds
+  one edit, drawn for the wire that the router gave `net17710`
+  on the layout rebuilt at commit b644072, where every route attempt left
+  its M3 end 14 nm from a VSS via pad. The stage stops when a piece to
+  remove does not match the wire exactly, so a top routed otherwise stops
+  there until the list is written again for it (or emptied, where the
+  router leaves no such spot).
 - Both levels break the design rule manual's M1 and M3 spacings at short
   edges (25 nm tip to side, 31 nm tip to tip) at via landing pads: the
   router's via1 pads beside cells' M1, and the 34 nm ends of the power
   grid's M3 via pads beside signal wires (`signoff/pending`, rows
   `sbs_bank:drc`, `sbs_bank_eco:drc` and `sbs:drc`). The router works to
-  the kit's technology LEF, which holds these gaps to 18 nm. A run-time
+  the kit's technology LEF, which holds these gaps, and M1 corners, to
+  18 nm. A run-time
   copy of that LEF with the manual's line-end rules, and via pads kept
   inside the cells' pins, have not been tried; the whole design would be
   routed again.
-- The own decks do not measure the corner-to-corner spacings, nor the
-  tip-to-tip spacings of M4 to M9 (those are left to the kit's deck, which
-  reads a sample of windows on a large die).
+- The own decks (commit 9b9d412) measure on the whole layout every metal
+  spacing of the design rule manual but M4 to M7's minimum parallel run
+  (S.5); that rule and the via rules are left to the kit's deck, which
+  reads a sample of windows on a large die. Both levels break the M1
+  corner-to-corner spacing (20 nm) at the router's via1 pads, with
+  corners 19.3 nm apart (the bank 5,592, the top's own wiring 2,638), and
+  M4's 40 nm between line ends on adjacent tracks where a signal wire's
+  via pad ends 42 nm beside a power-grid via pad (the bank 9, the top's
+  own wiring 15). The technology LEF holds M1 corners to 18 nm.
 - The port registers' clock is held by two steps: the tree step balances
   their leaves at SS on placement estimates, and the ECO stage trims them
   on the extracted route (114 buffers on this layout), since the routed
@@ -250,14 +272,22 @@ yet.
   on its own simulation check (the eight `u_merge.winner_slot` inputs
   differed from the patched netlist); the cause was not found. On the
   synthesized netlist of commit c09d7d5 its preview passes (119 cells
-  added, every sink matching on 4,096 vectors); the top's service-class
-  ECO on the layout of commit 37ac27e is still to be run, with its
-  sign-off, flat timing, scan shift and four-state runs.
-- `make signoff` stopped at the top's ECO repair (`eco-layout-top`) on a
-  cell name that the frozen top's ECO stage had already given. Commit
-  2573ca3 names new cells past those in the database; the naming was
-  tried in an OpenROAD session on a database holding such names, but the
-  ECO repair and the whole `make signoff` have not been run since.
+  added, every sink matching on 4,096 vectors), and in `make signoff`
+  started at commit 58a2a99 the patch of the routed top took 119 cells
+  (115 added, 4 spares).
+- The top's service-class ECO on the layout rebuilt at commit b644072
+  meets setup and hold in its own sign-off run, but its route leaves 136
+  markers with 40 shorts (22 shorts in LVS), on nets that the repair's
+  route and the route repair routed again in one router iteration, around
+  the merge, the route table's clock gates and the west ingress clock
+  gates; flat timing on its assembly misses hold by 4.3 ps at FF (func)
+  and 6.4 ps (shift) on four input paths (`signoff/pending`, rows
+  `sbs_eco:*` and `eco_flat_timing`).
+- OpenROAD's `global_route -end_incremental` with
+  `-congestion_report_file` wrote the ECO patch stage's congestion report
+  under a garbled name in the working folder, in `make signoff` started
+  at commit 58a2a99; the file was deleted, and the report is missing from
+  `build/eco/pnr/sbs/reports`.
 
 - The top's ECO stage ends its route after the router's
   iteration 1, because the router reads the routed top back with about
