@@ -326,6 +326,40 @@ written for it:
   ``egress_fill[10]``), ``fill[9]`` and ingress 7's ``in_valid`` and
   ``in_valid_copy``; setup is met (+5.5 ps at SS).
 
+Its sign-off step (``signoff-eco-top``, 4 jobs on CPUs 0 to 3, 57
+minutes) then ended ``SIGNOFF FAIL sbs_eco (not signed off): 25 passed;
+failed: goals; open: routing, drc, lvs, levels, record``, on a miss that
+the partial run had not read:
+
+.. code-block:: text
+
+   FAIL  goals        3 of 4 items passed, 0 s
+         fail cells_added: 233 (at most 175)
+
+The ECO adds 233 cells to the frozen top, none removed (the two
+databases' instance names compared by an OpenROAD script, fill, decap
+and tap cells left out): the patch's 107 cells and 8 flops, 23 copied
+repeaters, 65 clock trim buffers (``clktrim_*``), 19 hold buffers, 9
+buffers of the setup repair (``split*``) and 2 input delay cells. The
+repair on the extracted route trims the port registers' clock leaves to
+its 90th percentile arrival on the ECO database too, though they lay
+within 15.5 ps of their mean before it; without those 65 the count would
+be 168. The row ``sbs_eco:goals`` now lists the miss; ``make
+signoff-eco-top SIGNOFF_CPUS=0-13 SIGNOFF_JOBS=14`` with it, on the same
+database (28 minutes): ``SIGNOFF OPEN sbs_eco (not signed off): 25
+passed; open: routing, drc, lvs, levels, goals, record``, with the same
+figures. Slack, electrical,
+clocks, IR drop, frozen (ports, pins and outline kept), mutants and
+every other check passed; drc is open on 19 of its 24 items: the own
+decks' gaps at via landing pads (7,974 M1.S.6, 7,508 M1.S.2, 7,366
+M1.S.4, 2,873 M1.S.5, 4,014 M3.S.2 and 24 M4.S.3), and, at the route's
+markers, gaps under the layers' smallest spacings (M3 5, M4 3, M5 1, M6
+4), a few more own-deck items (M2.S.4 3, M3.S.4 3, M4.S.2 6, M5.S.2 2)
+and the kit's deck in its windows (M4.S.1 2, M4.S.2 12, M5.S.2 4,
+M6.S.1 4, V4.S.1-2-3 7); routing and LVS are open on their rows, levels
+because the ECO bank's sign-off is open, and record on its row.
+
 Open: the ECO's route, whose single iteration after the repair and the
 route repair leaves shorts on clock nets across the die; the input hold
-in flat timing.
+in flat timing; the cells added over the goal, most of them the repeated
+clock trim.

@@ -312,3 +312,74 @@ survive, so the step times are not given):
 The frozen levels' part of this run was signed off on the RTL before
 commit 622897d; that commit changes the top, so its layout and sign-off
 are run again.
+
+Commit 58a2a99
+--------------
+
+``make signoff`` ran in the working checkout at commit 58a2a99, with
+``build/`` linked to the build folder that held every stage, at the
+flow's default CPU sets. It started at 19:09 UTC and ended at 23:23 UTC.
+Each stage's checksum held but the top's route edit (new at that commit)
+and its final views and GDS, which ``make gds-top`` had written before
+the run; the top's ECO was laid out anew. Three changes landed while it
+ran, each before the step that reads it: commit dcf8e11 took out the row
+``sbs:routing`` before the top's sign-off step started (19:27); commit
+9b9d412 gave the own decks their new rules before that step's drc began,
+after the bank's sign-off step had read the old ones; and the rows of the
+top's ECO were written in a pause of the run (22:09 to 22:26 UTC, the
+scheduling make stopped by a signal between the ECO's layout and its
+sign-off steps) from a partial sign-off run and ``make eco-flat-timing``
+on the new ECO database (``eco_top.rst``, section *ECO on the layout
+rebuilt at commit b644072*). Its summary::
+
+   make signoff at commit 58a2a990a7de, started 2026-12-26 19:09 UTC, finished 23:23 UTC
+
+   step             verdict  time     log
+   synth-bank       PASS     0:00:01  build/signoff/logs/synth-bank.log
+   synth-top        PASS     0:00:00  build/signoff/logs/synth-top.log
+   layout-bank      PASS     0:00:01  build/signoff/logs/layout-bank.log
+   layout-top       PASS     0:00:04  build/signoff/logs/layout-top.log
+   signoff-bank     OPEN     0:17:44  build/signoff/logs/signoff-bank.log
+   signoff-top      OPEN     1:16:47  build/signoff/logs/signoff-top.log
+   targets          PASS     0:02:33  build/signoff/logs/targets.log
+   flat-timing      PASS     0:11:54  build/signoff/logs/flat-timing.log
+   scan-shift-bank  PASS     0:00:23  build/signoff/logs/scan-shift-bank.log
+   scan-shift-top   PASS     0:03:35  build/signoff/logs/scan-shift-top.log
+   four-state-bank  PASS     0:00:06  build/signoff/logs/four-state-bank.log
+   four-state-top   PASS     0:01:55  build/signoff/logs/four-state-top.log
+   views-bank       PASS     0:00:35  build/signoff/logs/views-bank.log
+   views-top        PASS     0:07:48  build/signoff/logs/views-top.log
+   eco-layout-bank  PASS     0:00:01  build/signoff/logs/eco-layout-bank.log
+   eco-layout-top   PASS     2:38:24  build/signoff/logs/eco-layout-top.log
+   signoff-eco-bank OPEN     0:11:21  build/signoff/logs/signoff-eco-bank.log
+   signoff-eco-top  FAIL     0:56:43  build/signoff/logs/signoff-eco-top.log
+   eco-flat-timing  OPEN     0:11:10  build/signoff/logs/eco-flat-timing.log
+   eco-scan-shift   PASS     0:03:02  build/signoff/logs/eco-scan-shift.log
+   eco-four-state   PASS     0:01:14  build/signoff/logs/eco-four-state.log
+
+   result: FAIL, a step failed or could not run
+
+The top's ECO layout (``eco-layout-top``), where the run of commit
+5ca5c52 had stopped on ``invalid command name "NULL"``, ran to its end,
+its repair on the extracted route included. ``make signoff`` still exits
+with status 2: the ECO's sign-off failed on its cells-added goal (233
+against 175), a miss that no row listed then; the row
+``sbs_eco:goals`` now lists it, and ``make signoff-eco-top`` with it on
+the same database ended ``SIGNOFF OPEN sbs_eco: 25 passed`` (28 minutes
+on 14 CPUs). The whole run has not been repeated with that row.
+
+- The frozen bank: ``SIGNOFF OPEN sbs_bank: 28 passed; open: drc`` (the
+  decks before commit 9b9d412; setup +14.4 ps at SS, hold +10.2 ps at
+  FF).
+- The frozen top: ``SIGNOFF OPEN sbs: 28 passed; open: drc, levels``;
+  routing 0 violations, LVS, slack (setup +1.9 ps at SS, hold +3.3 ps at
+  FF), IR drop and every other check pass (``sbs_route.rst``, section
+  *Route edit and the own decks' new rules*).
+- Flat timing: setup +9.0 ps at SS (func), hold +5.2 ps at FF. Targets,
+  scan shift through all four chains of the top and both of the bank,
+  and four-state on both levels: PASS.
+- The ECO bank: ``SIGNOFF OPEN sbs_bank_eco: 29 passed; open: drc``.
+- The ECO top: ``SIGNOFF FAIL sbs_eco: 25 passed; failed: goals; open:
+  routing, drc, lvs, levels, record``; slack passes (setup +5.5 ps at SS,
+  hold +4.7 ps at FF). Flat timing on the ECO assembly: OPEN on its row,
+  hold -4.3 ps at FF (func). Scan shift and four-state on it: PASS.

@@ -642,6 +642,15 @@ is named in the last column.
      - 1,169
      - 6,288.1
      - ``eco_top.rst``
+   * - sbs
+     - service-class ECO on the layout rebuilt at commit b644072 with the route edit, in ``make signoff`` started at commit 58a2a99: padded patch placement, repair on the extracted route (two attempts), route repair of 252 nets, final views; sign-off slack passes, routing (136 markers, 40 shorts) and LVS (22 shorts) open; flat hold -4.3 ps at FF
+     - +5.5
+     - 0
+     - +4.7
+     - -
+     - 136 (sign-off's routing check)
+     - 6,307.2
+     - ``eco_top.rst``
    * - both
      - ``make signoff`` from a fresh clone of commit 48cc91a, stopped after a minute: a date-based rule extracted the bank again and restarted its ECO stage
      - -
@@ -694,6 +703,15 @@ is named in the last column.
      - +3.3
      - -
      - 0 (detailed route)
+     - 6,281.0
+     - ``sbs_route.rst``
+   * - sbs
+     - route edit of commit 58a2a99 on that layout (``net17710``'s pin access moved off the VSS via pad), final views, in ``make signoff`` started at commit 58a2a99: sign-off SIGNOFF OPEN, 28 passed, routing passes, drc (own decks of commit 9b9d412: 29,771 markers at via landing pads) and levels open; flat timing, targets, scan shift and four-state pass
+     - +1.9
+     - 0
+     - +3.3
+     - -
+     - 0 (sign-off's routing check)
      - 6,281.0
      - ``sbs_route.rst``
 

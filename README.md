@@ -24,8 +24,8 @@ commit 9b9d412: drc open), its service-class ECO in 12,373 (SIGNOFF OPEN,
 29 checks pass, drc open), and the top's GDS, which holds the eight
 banks, in 29,771 places as sign-off counts them, the bank cell's counted
 once (`signoff/pending`, `runs/sbs_bank_route.rst`, section *Metal
-spacing at short edges*). No gap lies under a layer's smallest spacing.
-Two RTL changes after the freeze (commits 622897d and c09d7d5, see RTL
+spacing at short edges*). On the frozen levels no gap lies under a
+layer's smallest spacing. Two RTL changes after the freeze (commits 622897d and c09d7d5, see RTL
 freeze) change the top level, which was laid out again at commit 37ac27e,
 given a threshold swap on its output paths at commit 06ce861 and a route
 repair stage at commit e45aaf8, rebuilt from synthesis at commit b644072,
@@ -44,9 +44,14 @@ same run laid out the top's service-class ECO to its end, the repair
 step that had stopped `make signoff` on a name already taken (commit
 2573ca3) included: setup +5.5 ps at SS and hold +4.7 ps at FF in its own
 sign-off run, but its route leaves 136 markers with 40 shorts (LVS open
-on 22) and flat timing misses hold by 4.3 ps at FF on four input paths
-(`runs/eco_top.rst`, section *ECO on the layout rebuilt at commit
-b644072*). The bank partition is
+on 22), flat timing misses hold by 4.3 ps at FF on four input paths, and
+it adds 233 cells against the goal of 175, most of the excess a second
+clock trim of the port registers (`runs/eco_top.rst`, section *ECO on
+the layout rebuilt at commit b644072*). That goal failed the ECO's
+sign-off step, which no pending row listed then, so that `make signoff`
+still ended FAIL (exit status 2); the row `sbs_eco:goals` lists it now,
+and `make signoff-eco-top` with it ends SIGNOFF OPEN (25 checks pass).
+The bank partition is
 unchanged by both changes; its flow,
 rebuilt from synthesis on a new machine, gives the recorded cell count
 (21,238), SLVT share (19.8%) and starting utilization (51.8%), and every
@@ -281,8 +286,10 @@ yet.
   route and the route repair routed again in one router iteration, around
   the merge, the route table's clock gates and the west ingress clock
   gates; flat timing on its assembly misses hold by 4.3 ps at FF (func)
-  and 6.4 ps (shift) on four input paths (`signoff/pending`, rows
-  `sbs_eco:*` and `eco_flat_timing`).
+  and 6.4 ps (shift) on four input paths; and it adds 233 cells against
+  the goal of 175, since its repair trims the port registers' clock
+  leaves again (65 buffers) though they lay within 15.5 ps of their mean
+  (`signoff/pending`, rows `sbs_eco:*` and `eco_flat_timing`).
 - OpenROAD's `global_route -end_incremental` with
   `-congestion_report_file` wrote the ECO patch stage's congestion report
   under a garbled name in the working folder, in `make signoff` started
